@@ -1,0 +1,551 @@
+Echo and NEXT canceller: plan
+=============================
+
+The block cancels the near echo, the NEXT and the far echo of one port of a quad-port 10GBASE-T
+PHY. A chip holds four copies, one per port. Each copy runs on one core clock of 1.067 GHz, the
+converter sample rate, and takes one ADC sample and gives one DAC code and one cancelled sample
+per pair in every cycle. This page is the specification: the function bit by bit, the pipeline,
+the clocking and reset, the floorplan and the budgets. The ports and registers are in
+*Interface*.
+
+Cancellation happens twice. A coarse replica of the pair's own echo and of the NEXT from the
+other three pairs drives a 7-bit DAC ahead of the ADC, which keeps the ADC out of overload.
+What is left in the ADC sample is removed digitally by a fine canceller on the symbols, a filter
+on the DAC code's known truncation error, and a far-echo canceller with a window at a programmed
+offset. All coefficients adapt by delayed LMS with power-of-two steps, following *An
+asynchronous power-of-two LMS echo canceller* (sections on the delayed update and the step
+size) and *DAC quantization noise cancellation* (section on the truncation-error filter).
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Placed
+     - Cells (estimate)
+     - Macros
+   * - Top
+     - ``echo_canceller``
+     - once
+     - 10,000 of its own
+     - none of its own
+   * - Pair slice
+     - ``pair_slice``
+     - four times, ``u_slice_a`` to ``u_slice_d``
+     - 22,000
+     - 10 x ``fakeregfile_64x64``
+   * - Far echo
+     - ``far_echo``
+     - once, ``u_far_echo``
+     - 19,000
+     - 8 x ``fakeregfile_64x64``, 4 x ``fakeram7_256x32``
+
+The four slices are one master with no parameter set per instance. The top rotates the symbol
+bus so that every slice sees its own pair in ``sym_data[3:0]``.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Levels
+     - Notes
+   * - ``core_clk``
+     - 0.937 ns
+     - all
+     - enters at the keep-out's west side, from the PLL
+   * - ``ring_clk``
+     - 10 ns
+     - top
+     - asynchronous to ``core_clk``
+
+In mode ``func`` both clocks run at their own periods and ``scan_en`` and ``test_mode`` are 0.
+In mode ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 and ``test_mode`` is 1. The
+partitions see ``core_clk`` only, so every clock-domain crossing is in the top.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Symbol level a
+     - 5
+     - 2k + 1 for the 4-bit code k, -15 to +15
+   * - ADC sample x
+     - 10
+     - integer, -512 to +511
+   * - DAC code d
+     - 7
+     - integer, -64 to +63
+   * - Truncation error t
+     - 8
+     - integer, -128 to +127
+   * - Coarse coefficient c
+     - 8
+     - integer; 16 units of the coarse sum are one DAC step
+   * - Truncation coefficient u
+     - 8
+     - integer; estimate = sum / 64
+   * - Fine coefficient f
+     - 12
+     - integer; estimate = sum / 64
+   * - Far-echo coefficient h
+     - 12
+     - integer; estimate = sum / 64
+   * - Gain term g
+     - 12
+     - signed, 6 fraction bits (Q5.6)
+   * - Cancelled sample and error e
+     - 12
+     - integer, -2048 to +2047
+
+Below, ``sat_w(v)`` limits v to a w-bit two's complement range, ``v >> s`` is an arithmetic
+shift (floor division by 2^s) and ``rnd6(v)`` is ``(v + 32) >> 6``.
+
+Coefficient words
+-----------------
+
+Every coefficient macro is read at address ``phase`` in every cycle, and only words 0 to 3 are
+used. Tap i of an 8-bit word lies in bits 8i+7:8i. Tap i of a 12-bit word lies in bits
+12i+11:12i, and bits 63:60 are written 0. Pair q+1 means the next pair after the slice's own,
+modulo 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Macro
+     - Taps (word order)
+   * - Coarse
+     - 0
+     - own pair 0 to 7
+   * - Coarse
+     - 1
+     - own pair 8 to 11, pair q+1 0 to 3
+   * - Coarse
+     - 2
+     - pair q+2 0 to 3, pair q+3 0 to 3
+   * - Truncation
+     - 3
+     - taps 0 to 7
+   * - Fine
+     - 4 to 6
+     - own pair 0 to 14, five a macro
+   * - Fine
+     - 7, 8, 9
+     - pairs q+1, q+2, q+3, taps 0 to 4
+   * - Far echo
+     - 2p, 2p+1
+     - pair p, taps 0 to 4 and 5 to 9
+
+``FINE_TAPS`` (25 to 40, in steps of 5) sets the fine taps: ``FINE_TAPS`` - 15 on the own pair
+in (``FINE_TAPS`` - 15) / 5 macros, then one macro for each other pair. The design is built at
+30, which gives the ten macros of the table. Fine taps that share a lag with a coarse tap (own
+pair 0 to 11, other pairs 0 to 3) leak toward zero.
+
+Partition ports
+---------------
+
+The partitions are registered at every input and every output. Partition ports keep the top's
+prefixes, with ``err_`` for errors, ``far_`` for far-echo estimates, ``cfg_`` for settings and
+``sts_`` for status. ``core_rst_n`` at a partition is already synchronized and is used as a
+synchronous reset.
+
+``pair_slice``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Function
+   * - ``core_clk``, ``core_rst_n``
+     - 1, 1
+     - in
+     - clock, synchronous reset (active low)
+   * - ``scan_en``, ``test_mode``
+     - 1, 1
+     - in
+     - scan shift enable, clock-gate test enable
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - two scan chains
+   * - ``sym_valid``, ``sym_data``
+     - 1, 16
+     - in
+     - symbols, own pair in bits 3:0, then pairs q+1, q+2, q+3
+   * - ``sym_phase``, ``sym_hold``
+     - 2, 1
+     - in
+     - phase of this cycle, update hold after a realignment
+   * - ``adc_valid``, ``adc_data``
+     - 1, 10
+     - in
+     - ADC sample of the own pair
+   * - ``far_data``
+     - 14
+     - in
+     - far-echo estimate of the own pair
+   * - ``dac_valid``, ``dac_data``
+     - 1, 7
+     - out
+     - DAC code
+   * - ``rx_valid``, ``rx_data``
+     - 1, 12
+     - out
+     - cancelled sample, which is also the error
+   * - ``cfg_coarse_enable``, ``cfg_truncation_enable``, ``cfg_fine_enable``, ``cfg_gain_enable``
+     - 1 each
+     - in
+     - adaptation enables
+   * - ``cfg_coarse_step``, ``cfg_truncation_step``, ``cfg_fine_step``, ``cfg_gain_step``,
+       ``cfg_leak_step``
+     - 4 each
+     - in
+     - step shifts
+   * - ``cfg_loop_delay``
+     - 5
+     - in
+     - loop delay L (2 to 31)
+   * - ``cfg_gain``, ``cfg_gain_load``
+     - 12, 1
+     - in
+     - gain value and its one-cycle load strobe
+   * - ``cfg_probe``
+     - 1
+     - in
+     - limits the DAC code to -63 to +62
+   * - ``cfg_coef_write``, ``cfg_coef_read``
+     - 1, 1
+     - in
+     - one-cycle command strobes
+   * - ``cfg_coef_macro``, ``cfg_coef_phase``, ``cfg_coef_tap``, ``cfg_coef_data``
+     - 4, 2, 3, 12
+     - in
+     - coefficient address and data, steady while a command runs
+   * - ``sts_ready``
+     - 1
+     - out
+     - clear done and 42 symbols taken
+   * - ``sts_coef_done``, ``sts_coef_data``
+     - 1, 12
+     - out
+     - one-cycle strobe when a command ends, and the value read
+   * - ``sts_gain``
+     - 12
+     - out
+     - present gain term
+
+``far_echo``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Dir
+     - Function
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - 1 each
+     - in
+     - as in the slice
+   * - ``scan_in``, ``scan_out``
+     - 2, 2
+     - in, out
+     - two scan chains
+   * - ``sym_valid``, ``sym_data``, ``sym_phase``, ``sym_hold``
+     - 1, 16, 2, 1
+     - in
+     - symbols of all pairs, pair A in bits 3:0
+   * - ``err_valid``, ``err_data``
+     - 4, 48
+     - in
+     - error of each pair
+   * - ``far_data``
+     - 56
+     - out
+     - estimate of each pair, 14 bits, pair A in bits 13:0
+   * - ``cfg_far_enable``, ``cfg_far_step``
+     - 1, 4
+     - in
+     - adaptation enable and step shift
+   * - ``cfg_far_offset``
+     - 44
+     - in
+     - offset W of each pair, 11 bits, pair A in bits 10:0
+   * - ``cfg_coef_write``, ``cfg_coef_read``, ``cfg_coef_macro``, ``cfg_coef_phase``,
+       ``cfg_coef_tap``, ``cfg_coef_data``
+     - 1, 1, 4, 2, 3, 12
+     - in
+     - as in the slice; macro 0 to 7
+   * - ``sts_ready``, ``sts_window_valid``
+     - 1, 4
+     - out
+     - clear done, window of each pair valid
+   * - ``sts_coef_done``, ``sts_coef_data``
+     - 1, 12
+     - out
+     - as in the slice
+
+Timing convention
+-----------------
+
+Edges are numbered from the partitions' input registers. In the edge at which a partition's
+input register captures ``sym_*``, the partition is at *sample n*. The top captures the same
+symbols at the port one edge earlier (n - 1), together with the phase ``ph(n)`` and hold flag
+``hold(n)`` that its phase tracker works out for sample n.
+
+Pair slice pipeline
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - n - 1
+     - macro read of word ``ph(n)`` (address predicted, see below); top symbol input register
+   * - n
+     - slice input register, symbol history; coefficient register ``C`` takes the macro's read data
+   * - n + 1
+     - coarse, fine and truncation products and first compression; update register ``U`` takes
+       the updated word
+   * - n + 2
+     - adder trees; word ``U`` written to the macro at its read address
+   * - n + 3
+     - coarse sum rounded and limited: DAC code register and truncation error register; fine
+       and truncation sums
+   * - n + 4
+     - top DAC output register (``dac_data``); slice estimate register
+       ``E = fine + truncation + far``; slice ADC register takes the sample that the top
+       captured at n + 3
+   * - n + 5
+     - slice cancelled-sample register ``R = sat12(x - E)``, with ``rx_valid``
+   * - n + 6
+     - top ``rx_data`` output register
+
+The read address for edge n - 1 is ``ph(n-2) + 2`` (mod 4), taken from the slice's own phase
+register. It equals ``ph(n)`` except in the two samples after a realignment, when the filters
+use the words of the old count. Each word is written back at the address it was read from.
+
+Read-modify-write
+~~~~~~~~~~~~~~~~~
+
+A word of phase p read at edge t is captured in ``C`` at t + 1, updated into ``U`` at t + 2 and
+written at edge t + 3. Its next read is at t + 4, and the read at t + 3 is of another phase, so a
+word is never read and written in one cycle, and every read sees the last update. Write masks
+are tied to all ones. A word is written only when its update is enabled, or when a command or a
+gain load substitutes a tap. Otherwise the write enable is low.
+
+Symbol history
+~~~~~~~~~~~~~~
+
+``s_q[i]`` is the level of the i-th newest symbol of pair q taken by the slice, after the edge of
+the sample in question; ``s_q[0]`` is the one taken at that edge if ``sym_valid`` was high. The
+own pair holds 42 symbols, the other pairs 34. All shift together when ``sym_valid`` is high.
+
+Coarse replica and DAC code
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For sample n, with ``C`` holding the coarse words of phase ``ph(n)`` and the history as after edge n:
+
+- ``A = sum c_own[i] * s_own[i]`` (i = 0 to 11) ``+ sum c_q[i] * s_q[i]`` (each other pair, i = 0 to 3), 17 bits.
+- ``d = clamp((A + 8) >> 4, lo, hi)`` with lo, hi = -64, +63, or -63, +62 while ``cfg_probe`` is 1.
+- ``t = sat8(A - 16 d)``.
+- Both are registered at n + 3. While the slice is not ready, d and t are registered as 0.
+
+Truncation filter
+~~~~~~~~~~~~~~~~~
+
+``T[j]`` is the truncation error history: ``T[0]`` after edge m holds t of sample m - 3, shifted
+every cycle, 45 entries. For sample n with ``L' = max(L, 2)``:
+``trunc(n) = rnd6(sum u[j] * T[L' - 2 + j])`` (j = 0 to 7), with ``T`` as before edge n + 1. So tap j
+of sample n is matched to the code of sample n - 1 - L' - j, which reached ``dac_data`` at edge
+n + 3 - L' - j and the ADC at edge n + 3 - j, as the sample of n does.
+
+Fine canceller
+~~~~~~~~~~~~~~
+
+``fine(n) = rnd6(sum f_own[i] * s_own[i] + sum f_q[i] * s_q[i])``, own i = 0 to 14, others
+i = 0 to 4.
+
+Output stage
+~~~~~~~~~~~~
+
+``E(n) = fine(n) + trunc(n) + far(n)`` at n + 4, where ``far(n)`` is the estimate that the slice
+captured at ``far_data`` at edge n + 2. ``R(n) = sat12(x(n) - E(n))`` at n + 5, where ``x(n)`` is
+the ADC sample that the top captured at edge n + 3. ``rx_valid`` is the slice's ready flag at
+sample n and the ADC valid of that sample. ``R`` is 0 while ``rx_valid`` is low. ``e(n) = R(n)``
+is the error of sample n and ``v(n)`` its valid.
+
+Delayed LMS
+~~~~~~~~~~~
+
+The words in ``C`` after edge n (phase ``p = ph(n)``, address a) are updated into ``U`` at edge
+n + 1 with these terms. ``r`` is the slice's 16-bit dither register after edge n, a Fibonacci
+LFSR ``r' = {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]}`` that holds 0xACE1 in reset and shifts at
+every edge after it. ``r_rev`` is r with its bits reversed. ``dith(s) = r & (2^s - 1)`` and
+``dith_rev(s) = r_rev & (2^s - 1)``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - Unit
+     - Error and valid
+     - New tap
+   * - Fine
+     - ``e(n-8)``, ``v(n-8)``
+     - ``sat12(f + ((e * s[i+6] + dith(sf)) >> sf) - leak)``, with ``leak = (f + dith_rev(sl)) >> sl``
+       on leaking taps, else 0
+   * - Truncation
+     - ``e(n-8)``, ``v(n-8)``
+     - ``sat8(u + ((e * T[L' + 6 + j] + dith(st)) >> st))``
+   * - Coarse
+     - ``e(n - Dc + 1 + L')``, its valid
+     - ``sat8(c + ((eg * s[i + 3Dc/4] + dith(sc)) >> sc))``, ``eg = sat12(rnd6(e * g))``
+
+``Dc = 4 * ceil((L' + 7) / 4)``. ``s[i+k]`` is the history as after edge n, so with the cadence
+kept it holds the symbols of sample n - 8 (k = 6) or n - Dc (k = 3Dc/4). ``T[...]`` is as
+before edge n + 1. The fine and truncation error is the latest error of a phase-p sample, and the
+coarse error is the latest error of a sample whose DAC code was made in phase p. ``g`` and ``eg``
+are taken one edge earlier: ``eg`` is registered at edge n from the error and ``g`` of that time.
+
+A word is updated (each tap as in the table) when its unit is enabled for that read, the error's
+valid is 1 and ``hold(n)`` is 0. Otherwise ``U`` takes ``C`` unchanged. Each unit's enable is
+sampled at the read.
+
+Gain term
+~~~~~~~~~
+
+After each truncation update, if ``cfg_gain_enable``, ``cfg_coarse_enable`` and
+``cfg_truncation_enable`` are all 1, the gain term moves at the next edge to
+``g = sat12(g + ((16 * u0 - g + dith(sg)) >> sg))``, where ``u0`` is the new tap 0 of that word and
+r is the dither of that edge. Tracking is held while coarse or truncation adaptation is off,
+so a loaded gain survives until the truncation filter can learn. A ``cfg_gain_load`` strobe
+sets ``g = cfg_gain`` at the next edge and marks all four truncation words: at the next write
+of each, tap 0 is replaced by ``sat8((cfg_gain + 8) >> 4)`` and the word is written even when
+truncation adaptation is off.
+
+Coefficient commands
+~~~~~~~~~~~~~~~~~~~~
+
+A write command replaces the named tap in the next word written at address
+``cfg_coef_phase`` of the named macro, forcing that write. A read command returns the tap from
+``C`` in the next cycle in which ``C`` holds that word. Each ends with ``sts_coef_done``, at most
+eight cycles after its strobe.
+
+Clock gating
+~~~~~~~~~~~~
+
+Each of the coarse, truncation and fine update registers sits behind its own clock gate. The
+gate is open while the unit is enabled or a substitution for it is pending, for three cycles
+after both end (so that the words in flight are written), and during reset and the clear. Write
+enables and pipeline valids stay on the free-running clock. The gate's test enable is
+``test_mode``.
+
+Reset and clear
+~~~~~~~~~~~~~~~
+
+A slice leaves reset at edge z, the first edge at which its internal reset is released, which is
+four edges after the first edge at which the top samples ``core_rst_n`` high. It writes zeros to
+words 0 to 3 of every macro at edges z + 1 to z + 4. Symbols captured from edge z + 5 on are
+taken. The slice is ready from the sample at which its 42nd taken symbol enters the history.
+
+Far echo
+--------
+
+Each pair p has a transmit history of its last 2,048 symbols in one ``fakeram7_256x32`` (eight
+4-bit codes a word, code i of the word in bits 4i+3:4i, oldest in bits 3:0), written once every
+eight symbols, and a window register of 19 symbols. ``w_p[i]`` (i = 0 to 18) holds the level of
+the symbol taken ``W + i`` symbols before the newest one that the partition has taken. The window
+advances one symbol for each symbol taken and is refilled from the RAM, one word for eight
+symbols, so the single port makes two accesses in every eight symbols.
+
+The estimate of sample n uses the window as after edge n - 4, which keeps its phase:
+``far(n) = rnd6(sum h[j] * w[j])`` (j = 0 to 9), with the words read for window sample n - 4, of phase ``ph(n - 4)``, which is ``ph(n)`` while the count runs on. The partition's
+``far_data`` register at edge m holds ``far(m + 1)``. The top holds two pipeline registers on this
+path, so the slice captures ``far(n)`` at edge n + 2.
+
+The error of sample n reaches the far-echo input register at edge n + 8 (slice register at n + 5,
+two top pipeline registers). The word of phase ``ph(s)`` read for window sample s (read at s - 1,
+``C`` at s) is updated at s + 1 with the error ``e(s - 8)``. That error's estimate used the window of
+s - 12, which with the cadence kept is ``w[9 + j]`` now, so
+``h = sat12(h + ((e * w[9 + j] + dith(sw)) >> sw))``. The update is done when far-echo adaptation
+is enabled, the error's valid is 1, ``hold(s)`` is 0 and the window is valid. The far-echo dither
+register is the same LFSR as a slice's, with its own state.
+
+Window move
+~~~~~~~~~~~
+
+A change of ``cfg_far_offset`` for a pair moves its window; a reset counts as a move. A move
+clears the pair's coefficient words 0 to 3, drops its words in flight, and holds its estimate at
+0 and its updates off until W + 19 symbols have been taken since the move, so that the window
+holds only symbols taken after it. The history keeps being written through a move.
+
+Top
+---
+
+The top holds the port registers at the die edges, the phase tracker, the symbol fan-out to the
+five partitions, the pipeline registers between the slices and the far-echo partition, the ring
+node with its registers, the two handshakes to the core and the loop-delay meter.
+
+Phase tracker
+~~~~~~~~~~~~~
+
+It runs on the symbols in the top's input register. ``ph(n)`` is ``ph(n-1) + 1``, except that it is
+0 when the cycle of sample n - 1 completed a realignment, or was the first aligning gap. The
+rules are in *Interface* (*Symbol cadence and phase*). ``hold(n)`` is 1 for the four samples from
+the first sample with the new phase.
+
+Loop-delay meter
+~~~~~~~~~~~~~~~~
+
+A start command sets ``cfg_probe`` of the selected slice. Eight cycles later the probe window
+opens for ``N = 2^k`` cycles. In each cycle of the window a 15-bit LFSR ``b' = {b[13:0], b[14] ^ b[13]}``,
+seeded with 0x0001 at the start, gives ``p = +1`` if its bit 0 is 1 and -1 otherwise, and the top's
+DAC output register takes the slice's code plus p. Outside the window p is 0. The meter keeps the
+last 32 probes ``P[l]`` (the probe sent at the DAC edge l cycles before) and the selected pair's
+ADC register x, and at every edge from the window's first to 31 edges after its last adds
+``P[l] * x`` to ``acc[l]`` (26 bits, l = 0 to 31). It then scans l from 0 to 31 for the largest
+``|acc[l]|`` (the lowest l on a tie), sets ``METER_LAG`` to that l and ``METER_GAIN`` to
+``sat12(acc[l] >> (k - 6))``. ``cfg_probe`` falls eight cycles after the window closes.
+
+Crossings
+~~~~~~~~~
+
+``core_rst_n`` and ``ring_rst_n`` each go through a two-flop reset synchronizer behind the
+``reset_sync`` wrapper. Every other register takes the synchronized reset synchronously, so all
+other flops are plain scan flops. The datapath has no reset; valids, counters and state do.
+
+Settings go from the ring domain to the core through a toggle handshake: the ring side holds the
+set in its own registers and toggles a request; the core sees the toggle through a two-flop
+``sync_cell``, captures the set and returns its toggle through another. Status comes back the
+same way with the roles exchanged. Every crossing bit is a toggle or a held bus that is qualified
+by a synchronized toggle.
+
+The core reset is also synchronized into the ring domain. While it is asserted the ring side sends
+nothing and ignores acknowledgements. At reset the core side's seen bit starts from the
+synchronized ring toggle, so no stale set is taken. When the reset ends the ring side sends the
+whole set again. A command is kept pending in the ring domain until a set that carried it is
+acknowledged with the core out of reset.
+
+Scan
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after global placement.
+Each chain holds flops of one clock and ends on no synchronizer stage. Each partition has two
+chains. The top's ``scan_in`` and ``scan_out`` carry the slices' chains in bits 7:0 (slice A in
+1:0), the far-echo partition's in 9:8, the top's core chain in 10 and its ring chain in 11.

@@ -1,0 +1,27 @@
+# Far echo partition
+kind = "block"
+kit = "asap7"
+cells = 38000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+top_supply_layer = "M5"
+
+[power]
+macro_mw.fakeregfile_64x64 = 1.5
+macro_mw.fakeram7_256x32 = 0.8
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.937
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
