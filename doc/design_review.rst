@@ -1,0 +1,185 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the
+requirements and the plan. They worked concrete cases through it and reported faults that they
+could show. A second review of the plan added cases S1 to S5. Each row gives the failing case,
+its severity, the fix now in *Echo and NEXT canceller: plan* (or the reason for none), and the
+testbench run or flow run that covers it. Runs are named as in *Verification*.
+
+Normal operation
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The gain term's update had no restoring force and the wrong lag, so it random-walked
+       and could turn every coarse update round.
+     - high
+     - The gain term is loaded from the meter or the ring, then tracks the truncation filter's
+       main tap with a power-of-two step. Every lag is stated as L plus a fixed offset.
+     - ``test=workload``, ``test=converge``, ``test=meter``
+   * - N2
+     - The far-echo error returns 12 cycles after its estimate, when a 10-entry window has moved
+       9 symbols, so the update had no aligned regressor.
+     - high
+     - The window holds 19 symbols; the estimate uses the newest ten and the update the oldest
+       ten.
+     - ``test=converge`` (far echo at offsets 16 and 2,000)
+   * - N3
+     - Fine and coarse taps at the same lag follow the same gradient, so their split drifts and a
+       large echo can still clip the ADC.
+     - medium
+     - Fine taps at lags that the coarse replica covers leak toward zero.
+     - ``test=workload`` (against the model, leak on)
+   * - N4
+     - One clip flag cannot gate every write enable in the late change, because the fine and
+       coarse words use errors of different samples.
+     - medium
+     - Each group keeps its held error in one place beside the update logic, so the late change
+       adds a flag to each.
+     - the late-change test, against the base
+   * - N5
+     - The kit's coefficient-macro model has one address and ORs writes into the old word, so the
+       clear clears nothing.
+     - medium
+     - Both macro wrappers use the project's own models, with the Liberty's ports and plain writes
+       under the mask.
+     - every run (clear after reset), sign-off macro check
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A core reset alone cleared the core side of the ring handshake, so the core ran on
+       defaults that the ring still reported, and a write made during the reset was lost.
+     - high
+     - The core reset is synchronized into the ring domain; the ring side waits during it, the
+       core side starts from the synchronized toggle, and every setting is sent again after it.
+     - ``test=core_reset``
+   * - E2
+     - Gating the update clocks froze words in flight, which were written later or never.
+     - high
+     - Write enables and valids stay on the free-running clock; the gate closes three cycles after
+       the last update starts, and is open during reset and clear.
+     - ``test=adapt_control``
+   * - E3
+     - After reset the window and the history are read before they are written, so estimates are
+       unknown or stale and spread to every coefficient.
+     - medium
+     - A reset counts as a window move; slices hold updates and keep their valids low until the
+       history holds only new symbols; codes and errors are 0 until then.
+     - ``test=core_reset``, ``test=far_window``, the four-state run
+   * - E4
+     - The loop-delay probe on a code of +63 wraps to -64.
+     - medium
+     - The selected slice limits its code to -63 to +62 while the probe window is open.
+     - ``test=meter``
+   * - E5
+     - A counter that aligned wrongly after reset never realigned.
+     - medium
+     - Phase 3 is the cycle with ``sym_valid`` low; the count realigns after four frames with the
+       gap in another phase, with updates held for a frame.
+     - ``test=cadence``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Facing the macros' pins up or down means turning them, which makes ten of them 280 um wide
+       in a 120 um slice.
+     - high
+     - Macros unrotated, in mirrored pairs round a shared vertical pin channel, with room for hold
+       buffers.
+     - floorplan check, placed trial
+   * - B2
+     - The plan's utilization counts cells over the core less macros; the sign-off figure counts
+       macros too.
+     - high
+     - The plan's definition stands; the floorplan check reports both.
+     - floorplan check
+   * - B3
+     - The locked cell figures are twice the estimates.
+     - medium
+     - None: they are ceilings for the synthesis size check. The design is sized from the
+       estimates.
+     - synthesis size records
+   * - B4
+     - A grid that stops at M7 may not hold the top's share of the static drop.
+     - medium
+     - Feed points 25 um apart on each rail, strap widths derived, drop analysed on the placed
+       trial of every level.
+     - static IR runs
+   * - B5
+     - The fine tap count moves the macro count.
+     - medium
+     - None: the requirements allow 25 to 40 taps; floorplan and power follow the value set.
+     - synthesis size records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With coarse adaptation off, the gain term tracked a truncation tap that could not leave
+       zero, decayed to zero, and then locked the coarse replica at zero.
+     - high
+     - Tracking is held while coarse or truncation adaptation is off, and a gain load also writes
+       the matching main tap into all four truncation words.
+     - ``test=adapt_control``
+   * - S2
+     - Updates and the leak below one coefficient LSB were truncated to 0 (or to -1), so a small
+       residual was never corrected and taps drifted.
+     - medium
+     - Each update and leak adds LFSR dither spanning the bits shifted out before the shift, so
+       its mean is kept; the model has the same generator.
+     - ``test=workload`` (against the model)
+   * - S3
+     - A core reset alone lost the measured loop delay and gain but restored the enables.
+     - high
+     - Loading the meter result copies it into the ring-side settings, which are all sent again
+       in one set after a core reset.
+     - ``test=core_reset``
+   * - S4
+     - With ``adc_valid`` low, updates kept using a stale error with new regressors.
+     - medium
+     - Every error carries its sample's valid, and an update whose error is not valid is dropped.
+     - ``test=adc_gaps``
+   * - S5
+     - The top's static drop was analysed without the current drawn by the partitions below it.
+     - medium
+     - The top's sign-off configuration gives each partition instance its macro and logic power.
+     - top static IR run
