@@ -516,7 +516,9 @@ Loop-delay meter
 A start command sets ``cfg_probe`` of the selected slice. Eight cycles later the probe window
 opens for ``N = 2^k`` cycles. In each cycle of the window a 15-bit LFSR ``b' = {b[13:0], b[14] ^ b[13]}``,
 seeded with 0x0001 at the start, gives ``p = +1`` if its bit 0 is 1 and -1 otherwise, and the top's
-DAC output register takes the slice's code plus p. Outside the window p is 0. The meter keeps the
+DAC output register takes the slice's code plus p. At the middle of the window the LFSR is seeded
+again and the second half sends the first half's sequence negated. The probes then sum to zero,
+so a steady DAC code (a saturated replica, for one) adds nothing to any lag. Outside the window p is 0. The meter keeps the
 last 32 probes ``P[l]`` (the probe sent at the DAC edge l cycles before) and the selected pair's
 ADC register x, and at every edge from the window's first to 31 edges after its last adds
 ``P[l] * x`` to ``acc[l]`` (26 bits, l = 0 to 31). It then scans l from 0 to 31 for the largest
