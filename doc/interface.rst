@@ -145,10 +145,14 @@ phase count:
 - A cycle is out of cadence when ``sym_valid`` is high in phase 3, or low in phases 0 to 2
   right after a cycle with ``sym_valid`` high. Each such cycle increments ``CADENCE_ERRORS``.
   A symbol that arrives out of cadence is still taken.
-- When ``sym_valid`` is low in the same phase other than 3 in four consecutive frames (each
-  such gap exactly four cycles after the one before), the count realigns so that the fourth
-  gap is phase 3, and ``REALIGNMENTS`` increments. The coefficient updates are held for the
-  four cycles after a realignment.
+- A gap is a cycle with ``sym_valid`` low that follows a cycle with ``sym_valid`` high, so an
+  idle line has no gaps. Out-of-cadence cycles and gaps are counted only once the count has
+  aligned.
+- When four consecutive gaps fall in the same phase other than 3, each exactly four cycles
+  after the one before, the count realigns so that the fourth gap is phase 3, and
+  ``REALIGNMENTS`` increments. A gap in phase 3 or at another spacing starts the run again.
+  The coefficient updates are held for the four cycles after a realignment; the first
+  alignment holds nothing.
 
 Each tap keeps one coefficient for each phase, since the sampling instant within a symbol
 repeats every four cycles.

@@ -150,8 +150,8 @@ modulo 4.
 
 ``FINE_TAPS`` (25 to 40, in steps of 5) sets the fine taps: ``FINE_TAPS`` - 15 on the own pair
 in (``FINE_TAPS`` - 15) / 5 macros, then one macro for each other pair. The design is built at
-30, which gives the ten macros of the table. Fine taps that share a lag with a coarse tap (own
-pair 0 to 11, other pairs 0 to 3) leak toward zero.
+30, which gives the ten macros of the table. Fine taps that share a lag with a coarse tap leak
+toward zero (see *Delayed LMS*).
 
 Partition ports
 ---------------
@@ -384,7 +384,7 @@ i = 0 to 4.
 Output stage
 ~~~~~~~~~~~~
 
-``E(n) = fine(n) + trunc(n) + far(n)`` at n + 4, where ``far(n)`` is the estimate that the slice
+``E(n) = fine(n) + trunc(n) + far(n)`` at n + 4, kept exact in 17 bits, where ``far(n)`` is the estimate that the slice
 captured at ``far_data`` at edge n + 2. ``R(n) = sat12(x(n) - E(n))`` at n + 5, where ``x(n)`` is
 the ADC sample that the top captured at edge n + 3. ``rx_valid`` is the slice's ready flag at
 sample n and the ADC valid of that sample. ``R`` is 0 while ``rx_valid`` is low. ``e(n) = R(n)``
@@ -417,7 +417,10 @@ every edge after it. ``r_rev`` is r with its bits reversed. ``dith(s) = r & (2^s
      - ``e(n - Dc + 1 + L')``, its valid
      - ``sat8(c + ((eg * s[i + 3Dc/4] + dith(sc)) >> sc))``, ``eg = sat12(rnd6(e * g))``
 
-``Dc = 4 * ceil((L' + 7) / 4)``. ``s[i+k]`` is the history as after edge n, so with the cadence
+``Dc = 4 * ceil((L' + 7) / 4)``. A coarse tap i of sample k acts on the ADC sample of k + 1 + L',
+by which time ``Dl = (3 (L' + 1) + 2) >> 2`` more symbols have been taken, so it covers the lag of
+fine tap i + Dl. The leaking fine taps are therefore own-pair taps Dl to Dl + 11 and other-pair taps
+Dl to Dl + 3, where these exist. ``s[i+k]`` is the history as after edge n, so with the cadence
 kept it holds the symbols of sample n - 8 (k = 6) or n - Dc (k = 3Dc/4). ``T[...]`` is as
 before edge n + 1. The fine and truncation error is the latest error of a phase-p sample, and the
 coarse error is the latest error of a sample whose DAC code was made in phase p. ``g`` and ``eg``
