@@ -1,0 +1,136 @@
+// Settings handshake, ring to core
+
+module settings_transfer #(
+  parameter int               WIDTH = 171,
+  parameter logic [WIDTH-1:0] DEFAULTS = '0
+) (
+  // Ring side
+  input  logic             ring_clk,
+  input  logic             ring_rst_n,
+  input  logic             ring_core_in_reset,
+  input  logic [WIDTH-1:0] ring_settings,
+  input  logic             ring_settings_written,
+  input  logic [3:0]       ring_gain_load_request,
+  input  logic             ring_command_pending,
+  input  logic [2:0]       ring_command,
+  output logic             ring_command_taken,
+  output logic             ring_transfer_pending,
+
+  // Core side
+  input  logic             core_clk,
+  input  logic             core_rst_n,
+  input  logic             core_command_done,
+  output logic [WIDTH-1:0] core_settings,
+  output logic [2:0]       core_command,
+  output logic [3:0]       core_gain_load
+);
+
+  localparam int HELD_WIDTH = WIDTH + 7;
+
+  logic                  request;
+  logic                  acknowledge;
+  logic                  request_core;
+  logic                  acknowledge_ring;
+  logic [HELD_WIDTH-1:0] held;
+
+  logic                  dirty;
+  logic                  in_flight;
+  logic                  in_flight_previous;
+  logic                  acknowledged;
+  logic                  sent_command;
+  logic                  send;
+  logic [3:0]            gain_load_pending;
+
+  logic                  seen;
+  logic                  first_set;
+  logic                  command_running;
+  logic                  take;
+
+  // Synchronize both toggles
+  sync_cell u_request_sync (
+    .clk      (core_clk),
+    .data_in  (request),
+    .data_out (request_core)
+  );
+
+  sync_cell u_acknowledge_sync (
+    .clk      (ring_clk),
+    .data_in  (acknowledge),
+    .data_out (acknowledge_ring)
+  );
+
+  // Send a set once the previous one is acknowledged
+  assign in_flight = request != acknowledge_ring;
+  assign acknowledged = in_flight_previous && !in_flight;
+  assign send = !in_flight && !in_flight_previous && !ring_core_in_reset && (dirty || ring_command_pending);
+  assign ring_command_taken = acknowledged && sent_command && !ring_core_in_reset;
+  assign ring_transfer_pending = dirty || in_flight;
+
+  // Acknowledgements that come back during a core reset count for nothing, so the whole set is sent again
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      request <= 1'b0;
+      dirty <= 1'b1;
+      in_flight_previous <= 1'b0;
+      sent_command <= 1'b0;
+      gain_load_pending <= 4'd0;
+    end else begin
+      in_flight_previous <= in_flight;
+      if (send) begin
+        request <= !request;
+        dirty <= ring_settings_written;
+        sent_command <= ring_command_pending;
+        gain_load_pending <= ring_gain_load_request;
+      end else begin
+        if (ring_settings_written || ring_core_in_reset) begin
+          dirty <= 1'b1;
+        end
+        if (acknowledged || ring_core_in_reset) begin
+          sent_command <= 1'b0;
+        end
+        gain_load_pending <= gain_load_pending | ring_gain_load_request;
+      end
+    end
+  end
+
+  // Hold the set until the next send
+  always_ff @(posedge ring_clk) begin
+    if (send) begin
+      held <= {gain_load_pending, ring_command_pending ? ring_command : 3'd0, ring_settings};
+    end
+  end
+
+  // Take a set on a new toggle
+  assign take = request_core != seen;
+
+  // While in reset the seen bit follows the ring toggle, so no stale set is taken
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      seen <= request_core;
+      acknowledge <= request_core;
+      first_set <= 1'b1;
+      command_running <= 1'b0;
+      core_settings <= DEFAULTS;
+      core_command <= 3'd0;
+      core_gain_load <= 4'd0;
+    end else begin
+      core_command <= 3'd0;
+      core_gain_load <= 4'd0;
+      if (take) begin
+        seen <= request_core;
+        first_set <= 1'b0;
+        command_running <= |held[WIDTH+2:WIDTH];
+        core_settings <= held[WIDTH-1:0];
+        core_command <= held[WIDTH+2:WIDTH];
+        core_gain_load <= held[WIDTH+6:WIDTH+3] | {4{first_set}};
+      end else if (command_running) begin
+        if (core_command_done) begin
+          command_running <= 1'b0;
+        end
+      end else begin
+        acknowledge <= seen;
+      end
+    end
+  end
+
+endmodule
