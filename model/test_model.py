@@ -1,0 +1,299 @@
+# Reference model self-test
+
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import echo_model as model  # noqa: E402
+from channel import TestChannel, run_loop  # noqa: E402
+
+FIRST_SYMBOL_EDGE = 64
+
+
+def settings(enable=0, steps=0x8886, step_far=0x00AA, loop_delay=8, gain=0x200, offset=16):
+    writes = [(model.ADAPT_ENABLE, enable), (model.STEP, steps), (model.STEP_FAR, step_far)]
+    for pair in range(model.PAIRS):
+        writes += [(model.LOOP_DELAY + pair, loop_delay), (model.DAC_GAIN + pair, gain),
+                   (model.FAR_OFFSET + pair, offset)]
+    return model.Settings(writes)
+
+
+def cadence_stimulus(edges, seed):
+    generator = np.random.default_rng(seed)
+    rows = []
+    for edge in range(edges):
+        started = edge >= FIRST_SYMBOL_EDGE
+        valid = int(started and (edge - FIRST_SYMBOL_EDGE) % 4 != 3)
+        data = int(generator.integers(0, 1 << 16)) if valid else 0
+        rows.append((valid, data, 1, [0, 0, 0, 0]))
+    return rows
+
+
+def level(data, pair):
+    return model.symbol_level(data >> (4 * pair))
+
+
+def test_dither_sequence():
+    dither = model.DitherLfsr()
+    assert dither.value == 0xACE1
+    dither.shift()
+    assert dither.value == 0x59C3
+    dither.shift()
+    assert dither.value == 0xB387
+    assert dither.dither(6) == 0x07
+    assert dither.reversed_dither(4) == 0xD
+
+    # maximal length
+    for _ in range(65535 - 2):
+        dither.shift()
+    assert dither.value == 0xACE1
+
+
+def test_dither_starts_at_reset_release():
+    canceller = model.EchoCanceller(settings())
+    for _ in range(4):
+        canceller.step(0, 0, 0, [0] * 4)
+    assert canceller.slices[0].dither.value == 0xACE1
+    canceller.step(0, 0, 0, [0] * 4)
+    assert canceller.slices[0].dither.value == 0x59C3
+    assert canceller.far_echo.dither.value == 0x59C3
+
+
+def test_register_limits():
+    stored = model.Settings([(model.LOOP_DELAY, 1), (model.LOOP_DELAY + 1, 0x3F),
+                             (model.FAR_OFFSET, 5), (model.FAR_OFFSET + 1, 2047),
+                             (model.DAC_GAIN, 0xFE00)])
+    assert stored.loop_delay(0) == 2
+    assert stored.loop_delay(1) == 31
+    assert stored.far_offset(0) == 16
+    assert stored.far_offset(1) == 2000
+    assert stored.dac_gain(0) == -512
+
+
+def test_rounding():
+    assert model.round6(32) == 1
+    assert model.round6(31) == 0
+    assert model.round6(-32) == 0
+    assert model.round6(-33) == -1
+
+    # -37 * 512 = -18944, (-18944 + 32) >> 6 = -296
+    assert model.scaled_error(-37, 512) == -296
+    assert model.scaled_error(300, 1000) == 2047
+
+
+def test_dac_code():
+    # 1000 / 16 = 62.5 rounds to 63, leaving -8
+    assert model.coarse_code(1000) == (63, -8)
+    assert model.coarse_code(1000, probe=True) == (62, 8)
+
+    # -1030 / 16 = -64.375 rounds to -64, leaving -6
+    assert model.coarse_code(-1030) == (-64, -6)
+
+    # 2000 clamps to 63 and the error to 127
+    assert model.coarse_code(2000) == (63, 127)
+    assert model.coarse_code(-2000) == (-64, -128)
+    assert model.coarse_code(7) == (0, 7)
+    assert model.coarse_code(8) == (1, -8)
+
+
+def test_dac_code_at_port():
+    # coarse own taps 0 and 1 at 16 and 32, next pair's tap 0 at -48: d = a0 + 2 a1 - 3 b0
+    canceller = model.EchoCanceller(settings())
+    for pair_slice in canceller.slices:
+        pair_slice.coarse[:, 0] = 16
+        pair_slice.coarse[:, 1] = 32
+        pair_slice.coarse[:, 12] = -48
+    stimulus = cadence_stimulus(400, seed=3)
+    checked = 0
+    for edge, (valid, data, adc_valid, _) in enumerate(stimulus):
+        dac_valid, dac_data, _, _ = canceller.step(valid, data, adc_valid, [0] * 4)
+        if not dac_valid:
+            assert dac_data == [0] * 4
+            continue
+        symbols = [row[1] for row in stimulus[:edge - 4] if row[0]]
+        for pair in range(model.PAIRS):
+            following = (pair + 1) % model.PAIRS
+            code = (level(symbols[-1], pair) + 2 * level(symbols[-2], pair)
+                    - 3 * level(symbols[-1], following))
+            assert dac_data[pair] == min(max(code, -64), 63), (edge, pair)
+        checked += 1
+
+    # 42 symbols from edge 64 end at edge 118, first code after edge 123
+    assert checked == 400 - 123
+
+
+def test_fine_update():
+    canceller = model.EchoCanceller(settings(enable=0x04, steps=0x0600, step_far=0x40))
+    history = canceller.history
+    codes = {24: 0x83, 20: 0x60, 10: 0x0B}
+    for sample in range(31):
+        history.edge(sample, True, codes.get(sample, 0))
+    pair_slice = canceller.slices[0]
+    fine = np.zeros(30, dtype=np.int64)
+    fine[0] = 100
+    fine[14] = -200
+    fine[15] = 50
+    fine[19] = -2045
+    pair_slice.read_words[30] = (1, np.zeros(24, dtype=np.int64), np.zeros(8, dtype=np.int64), fine)
+    pair_slice.error[22] = -37
+    pair_slice.error_valid[22] = True
+    pair_slice.dither.value = 0x59C3
+    pair_slice.update(30)
+    new_fine = pair_slice.update_words[30][3]
+
+    # own tap 0, leaking: s = 7, (-259 + 3) >> 6 = -4, leak (100 + 10) >> 4 = 6
+    assert new_fine[0] == 90
+
+    # own tap 14: s = -9, (333 + 3) >> 6 = 5
+    assert new_fine[14] == -195
+
+    # pair B tap 0, leaking: s = -15, (555 + 3) >> 6 = 8, leak (50 + 10) >> 4 = 3
+    assert new_fine[15] == 55
+
+    # pair B tap 4: s = 13, (-481 + 3) >> 6 = -8, saturated
+    assert new_fine[19] == -2048
+
+    # own tap 1: s = 1, (-37 + 3) >> 6 = -1
+    assert new_fine[1] == -1
+
+
+def test_truncation_update_and_gain():
+    enable = 0x0B
+    canceller = model.EchoCanceller(settings(enable=enable, steps=0x2034, loop_delay=4))
+    pair_slice = canceller.slices[0]
+    pair_slice.gain_marks = [False] * 4
+    truncation = np.zeros(8, dtype=np.int64)
+    truncation[0] = 32
+    pair_slice.read_words[50] = (2, np.zeros(24, dtype=np.int64), truncation, np.zeros(30, dtype=np.int64))
+    pair_slice.error[42] = 20
+    pair_slice.error_valid[42] = True
+
+    # T[L' + 6 + j] as after edge 50 holds t of sample 37 - j
+    pair_slice.truncation_error[37] = -8
+    pair_slice.truncation_error[36] = 5
+    pair_slice.dither.value = 0x59C3
+    pair_slice.update(50)
+    pair_slice.write_back(50, 52)
+
+    # (-160 + 3) >> 3 = -20 and (100 + 3) >> 3 = 12
+    assert list(pair_slice.truncation[2]) == [12, 12, 0, 0, 0, 0, 0, 0]
+
+    # g = 512 + ((16 * 12 - 512 + 3) >> 2) = 432
+    assert pair_slice.gain == 432
+
+
+def test_gain_load_substitutes_main_tap():
+    canceller = model.EchoCanceller(settings(gain=0x1F7))
+    for _ in range(20):
+        canceller.step(0, 0, 0, [0] * 4)
+
+    # (503 + 8) >> 4 = 31 in every truncation word
+    for pair_slice in canceller.slices:
+        assert pair_slice.gain == 503
+        assert list(pair_slice.truncation[:, 0]) == [31] * 4
+        assert not pair_slice.truncation[:, 1:].any()
+
+
+def run_tracker(stream):
+    tracker = model.PhaseTracker()
+    phases = []
+    holds = []
+    for valid in stream:
+        phase, hold = tracker.edge(valid)
+        phases.append(phase)
+        holds.append(hold)
+    return tracker, phases, holds
+
+
+def test_phase_tracker_out_of_cadence_symbol():
+    # aligning gap at edge 8, extra symbol at edge 16
+    stream = [0] * 5 + [1, 1, 1, 0] + [1, 1, 1, 0] * 4
+    stream[16] = 1
+    tracker, phases, holds = run_tracker(stream)
+    assert phases[:9] == [1, 2, 3, 0, 1, 2, 3, 0, 1]
+    assert phases[9:] == [0, 1, 2, 3] * 4
+    assert tracker.cadence_errors == 1
+    assert tracker.realignments == 0
+    assert holds[9:13] == [True] * 4
+    assert not any(holds[13:])
+
+
+def test_phase_tracker_realignment():
+    # gap moves from phase 3 to phase 1 at edge 14
+    stream = [0] * 5 + [1, 1, 1, 0] * 2 + [1, 0, 1, 1] * 6
+    tracker, phases, holds = run_tracker(stream)
+    assert phases[9:13] == [0, 1, 2, 3]
+    gap_edges = [edge for edge in range(13, len(stream)) if not stream[edge]]
+    assert gap_edges[:5] == [14, 18, 22, 26, 30]
+    assert [phases[edge] for edge in gap_edges[:4]] == [1, 1, 1, 1]
+
+    # realigned after the fourth gap: edges 27 to 30 held, edge 30 in phase 3
+    assert phases[26:32] == [1, 0, 1, 2, 3, 0]
+    assert holds[27:31] == [True] * 4
+    assert not any(holds[31:])
+    assert tracker.realignments == 1
+
+    # gaps at 14, 18, 22, 26 and symbols in phase 3 at 16, 20, 24
+    assert tracker.cadence_errors == 7
+
+
+def closed_loop(echo, far, far_offset, loop_delay, canceller, edges):
+    dac = np.zeros((4, 8), dtype=np.int64)
+    dac[:, 0] = 512
+    channel = TestChannel(echo, far, [far_offset + 3] * 4, dac, [loop_delay] * 4)
+    outputs, _ = run_loop(canceller, channel, cadence_stimulus(edges, seed=9))
+    return outputs
+
+
+def test_coarse_and_truncation_cancel_the_echo():
+    # echo of 5 LSB a level at lag 10; tap 10 - k carries it, with k = 5 symbols in
+    # the 7 cycles to the ADC, or 6 when the code was made in phase 3
+    echo = np.zeros((4, 4, 4, 16), dtype=np.int64)
+    for pair in range(4):
+        echo[pair, pair, :, 10] = 5 * 64
+    canceller = model.EchoCanceller(settings(loop_delay=6))
+    for pair_slice in canceller.slices:
+        pair_slice.coarse[0:3, 5] = 10
+        pair_slice.coarse[3, 4] = 10
+    outputs = closed_loop(echo, np.zeros((4, 4, 10)), 16, 6, canceller, 600)
+
+    # skip the samples whose DAC code was made before the slices were ready
+    valid_rows = [row for row in outputs if row[2]][7:]
+    assert len(valid_rows) > 400
+    assert all(row[3] == [0, 0, 0, 0] for row in valid_rows)
+    assert any(row[4] != [0, 0, 0, 0] for row in valid_rows)
+
+
+def test_far_echo_window():
+    # far echo of 2 LSB a level at window tap 0, offset 16
+    far = np.zeros((4, 4, 10), dtype=np.int64)
+    far[:, :, 0] = 128
+    canceller = model.EchoCanceller(settings(offset=16))
+    canceller.far_echo.coefficients[:, :, 0] = 128
+    outputs = closed_loop(np.zeros((4, 4, 4, 16)), far, 16, 8, canceller, 600)
+    valid_rows = [row for row in outputs if row[2]]
+    assert len(valid_rows) > 400
+    assert all(row[3] == [0, 0, 0, 0] for row in valid_rows)
+    assert any(row[4] != [0, 0, 0, 0] for row in valid_rows)
+
+
+def test_channel_word_count():
+    channel = TestChannel(np.zeros(1024), np.zeros(160), [16] * 4, np.zeros(32), [8] * 4)
+    assert len(channel.words()) == 1224
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+            print(f"PASS {test.__name__}", flush=True)
+        except AssertionError as error:
+            failed += 1
+            print(f"FAIL {test.__name__} {error}", flush=True)
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
