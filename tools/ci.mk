@@ -1,0 +1,43 @@
+# Continuous integration
+
+CI_LEVELS := pair_slice far_echo echo_canceller
+CI_PLACED := pair_slice
+
+# Sign-off groups on the sources; the top also draws mutants
+CI_CHECKS := lock,design,bench
+CI_CHECKS_echo_canceller := lock,design,bench,mutants
+
+# Run every step, so that one failure does not hide the others, and fail at the end
+.PHONY: ci ci-steps
+ci:
+	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan"
+	@$(MAKE) --no-print-directory -k ci-steps; status=$$?; \
+	  if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; exit $$status
+
+ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-floorplan
+
+# Sources, bench and mutants at each level
+.PHONY: $(CI_LEVELS:%=ci-signoff-%)
+$(CI_LEVELS:%=ci-signoff-%): ci-signoff-%:
+	@echo "ci: signoff $* --only $(or $(CI_CHECKS_$*),$(CI_CHECKS))"
+	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS))
+
+# Placed netlist of the main partition against its RTL
+.PHONY: ci-eqcheck
+ci-eqcheck: place-$(CI_PLACED)
+	@$(MAKE) --no-print-directory eqcheck LEVEL=$(CI_PLACED) NETLIST=build/$(CI_PLACED)/placed.v
+
+# Constraints of each level against its limits: the placed layout, or else the synthesized netlist
+.PHONY: $(CI_LEVELS:%=ci-early-%)
+ci-early-$(CI_PLACED): place-$(CI_PLACED)
+	@echo "ci: early signoff $(CI_PLACED) on build/$(CI_PLACED)/placed.def"
+	signoff run signoff/$(CI_PLACED).toml --early build/$(CI_PLACED)/placed.def
+
+$(filter-out ci-early-$(CI_PLACED),$(CI_LEVELS:%=ci-early-%)): ci-early-%: synth-%
+	@echo "ci: early signoff $* on build/$*/synth.v"
+	signoff run signoff/$*.toml --early build/$*/synth.v
+
+# Floorplan and scan targets on the placed layout
+.PHONY: ci-floorplan
+ci-floorplan: place-$(CI_PLACED)
+	python3 scripts/check_floorplan.py --level $(CI_PLACED) --build build/$(CI_PLACED) --def build/$(CI_PLACED)/placed.def
