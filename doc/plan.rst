@@ -417,14 +417,16 @@ every edge after it. ``r_rev`` is r with its bits reversed. ``dith(s) = r & (2^s
      - ``e(n - Dc + 1 + L')``, its valid
      - ``sat8(c + ((eg * s[i + 3Dc/4] + dith(sc)) >> sc))``, ``eg = sat12(rnd6(e * g))``
 
-``Dc = 4 * ceil((L' + 7) / 4)``. A coarse tap i of sample k acts on the ADC sample of k + 1 + L',
+``Dc = 4 * ceil((L' + 8) / 4)``. A coarse tap i of sample k acts on the ADC sample of k + 1 + L',
 by which time ``Dl = (3 (L' + 1) + 2) >> 2`` more symbols have been taken, so it covers the lag of
 fine tap i + Dl. The leaking fine taps are therefore own-pair taps Dl to Dl + 11 and other-pair taps
 Dl to Dl + 3, where these exist. ``s[i+k]`` is the history as after edge n, so with the cadence
 kept it holds the symbols of sample n - 8 (k = 6) or n - Dc (k = 3Dc/4). ``T[...]`` is as
 before edge n + 1. The fine and truncation error is the latest error of a phase-p sample, and the
 coarse error is the latest error of a sample whose DAC code was made in phase p. ``g`` and ``eg``
-are taken one edge earlier: ``eg`` is registered at edge n from the error and ``g`` of that time.
+are taken two edges earlier: ``eg`` is registered at edge n - 1 from the error and ``g`` of that
+time, so that the step term of each symbol level can be registered at edge n. The coarse error is
+registered at edge n - 2 at the latest, which is why Dc allows L' + 8 cycles.
 
 A word is updated (each tap as in the table) when its unit is enabled for that read, the error's
 valid is 1 and ``hold(n)`` is 0. Otherwise ``U`` takes ``C`` unchanged. Each unit's enable is
