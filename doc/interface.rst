@@ -168,6 +168,8 @@ matched to. One sample per pair is accepted and given in every cycle, with no st
 
 The loop delay L counts from ``dac_data`` to ``adc_data``: a code that appears on ``dac_data``
 after edge m is first seen in the ADC sample captured at edge m + L. L may be 2 to 31.
+The DAC's signal is subtracted from the line signal, so a DAC step of +1 lowers the ADC
+sample by the gain g, which ``DAC_GAIN`` and ``METER_GAIN`` give as a positive number.
 
 Valids after reset
 ------------------

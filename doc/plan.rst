@@ -528,7 +528,9 @@ last 32 probes ``P[l]`` (the probe sent at the DAC edge l cycles before) and the
 ADC register x, and at every edge from the window's first to 31 edges after its last adds
 ``P[l] * x`` to ``acc[l]`` (26 bits, l = 0 to 31). It then scans l from 0 to 31 for the largest
 ``|acc[l]|`` (the lowest l on a tie), sets ``METER_LAG`` to that l and ``METER_GAIN`` to
-``sat12(acc[l] >> (k - 6))``. ``cfg_probe`` falls eight cycles after the window closes.
+``sat12((-acc[l]) >> (k - 6))``. The DAC's signal is subtracted from the line signal ahead of the
+ADC, so a step of +1 in the code lowers the ADC sample by g, and the correlation peak is -g 2^k;
+the negation gives the gain in the convention of ``DAC_GAIN`` and the coarse update. ``cfg_probe`` falls eight cycles after the window closes.
 
 Crossings
 ~~~~~~~~~
