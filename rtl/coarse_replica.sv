@@ -16,7 +16,8 @@ module coarse_replica (
   logic signed [7:0]  coefficient [24];
   logic [3:0]         symbol [24];
   logic signed [12:0] product [24];
-  logic signed [14:0] group_sum [6];
+  logic signed [13:0] pair_sum [12];
+  logic signed [15:0] half_sum [2];
   logic signed [16:0] replica;
   logic signed [12:0] rounded;
   logic signed [6:0]  code;
@@ -43,20 +44,22 @@ module coarse_replica (
   end
 
   always_ff @(posedge clk) begin
-    for (int group = 0; group < 6; group++) begin
-      group_sum[group] <= 15'(product[4 * group]) + 15'(product[4 * group + 1])
-                        + 15'(product[4 * group + 2]) + 15'(product[4 * group + 3]);
+    for (int pair = 0; pair < 12; pair++) begin
+      pair_sum[pair] <= 14'(product[2 * pair]) + 14'(product[2 * pair + 1]);
     end
   end
 
-  // Adder tree
+  // Adder tree, in two halves
   always_ff @(posedge clk) begin
-    replica <= 17'(group_sum[0]) + 17'(group_sum[1]) + 17'(group_sum[2])
-             + 17'(group_sum[3]) + 17'(group_sum[4]) + 17'(group_sum[5]);
+    for (int half = 0; half < 2; half++) begin
+      half_sum[half] <= 16'(pair_sum[6 * half]) + 16'(pair_sum[6 * half + 1]) + 16'(pair_sum[6 * half + 2])
+                      + 16'(pair_sum[6 * half + 3]) + 16'(pair_sum[6 * half + 4]) + 16'(pair_sum[6 * half + 5]);
+    end
   end
 
   // Round and limit to the DAC range
   always_comb begin
+    replica = 17'(half_sum[0]) + 17'(half_sum[1]);
     rounded = 13'((replica + 17'sd8) >>> 4);
     if (probe) begin
       if (rounded > 13'sd62) begin

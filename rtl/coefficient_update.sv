@@ -114,7 +114,7 @@ module coefficient_update #(
     end
   end
 
-  // Coarse error scaled by the gain term
+  // Coarse error scaled by the gain term, two edges ahead of the update
   logic signed [11:0] coarse_error;
   logic               coarse_error_valid;
   logic signed [23:0] gain_product;
@@ -169,7 +169,6 @@ module coefficient_update #(
   logic       truncation_enable_word;
   logic       fine_enable_word;
   logic       gain_track_word;
-  logic [3:0] coarse_step_word;
   logic [3:0] truncation_step_word;
   logic [3:0] gain_step_word;
   logic [3:0] leak_step_word;
@@ -189,28 +188,18 @@ module coefficient_update #(
   end
 
   always_ff @(posedge clk) begin
-    coarse_step_word <= coarse_step;
     truncation_step_word <= truncation_step;
     gain_step_word <= gain_step;
     leak_step_word <= leak_step;
   end
 
-  // Update conditions
-  logic coarse_update;
-  logic truncation_update;
-  logic fine_update;
-
-  assign coarse_update = coarse_enable_word & scaled_error_valid & ~hold;
-  assign truncation_update = truncation_enable_word & error_valid_3 & ~hold;
-  assign fine_update = fine_enable_word & error_valid_3 & ~hold;
-
   // Dither of the update edge, taken one edge ahead
   logic [15:0] dither;
   logic [15:0] dither_next;
   logic [15:0] dither_next_reversed;
-  logic [15:0] coarse_dither;
   logic [15:0] truncation_dither;
-  logic [15:0] leak_dither;
+  logic [15:0] leak_mask;
+  logic [15:0] leak_threshold;
 
   dither_lfsr u_dither (
     .clk   (clk),
@@ -227,9 +216,9 @@ module coefficient_update #(
   end
 
   always_ff @(posedge clk) begin
-    coarse_dither <= dither_next & step_mask(coarse_step);
     truncation_dither <= dither_next & step_mask(truncation_step);
-    leak_dither <= dither_next_reversed & step_mask(leak_step);
+    leak_mask <= step_mask(leak_step);
+    leak_threshold <= ~dither_next_reversed & step_mask(leak_step);
   end
 
   // Fine step term of each symbol level, shared by all fine taps. It is
@@ -257,15 +246,38 @@ module coefficient_update #(
   logic signed [17:0] coarse_level_sum [16];
   logic signed [17:0] coarse_level_shifted [16];
   logic signed [8:0]  coarse_level_term [16];
+  logic               coarse_level_valid;
 
   always_comb begin
     for (int code = 0; code < 16; code++) begin
       coarse_level_sum[code] = 18'(scaled_error) * 18'(2 * (code < 8 ? code : code - 16) + 1)
-                             + 18'(coarse_dither);
-      coarse_level_shifted[code] = coarse_level_sum[code] >>> coarse_step_word;
-      coarse_level_term[code] = saturate_9(coarse_level_shifted[code]);
+                             + 18'(dither_next & step_mask(coarse_step));
+      coarse_level_shifted[code] = coarse_level_sum[code] >>> coarse_step;
     end
   end
+
+  always_ff @(posedge clk) begin
+    for (int code = 0; code < 16; code++) begin
+      coarse_level_term[code] <= saturate_9(coarse_level_shifted[code]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coarse_level_valid <= 1'b0;
+    end else begin
+      coarse_level_valid <= scaled_error_valid;
+    end
+  end
+
+  // Update conditions
+  logic coarse_update;
+  logic truncation_update;
+  logic fine_update;
+
+  assign coarse_update = coarse_enable_word & coarse_level_valid & ~hold;
+  assign truncation_update = truncation_enable_word & error_valid_3 & ~hold;
+  assign fine_update = fine_enable_word & error_valid_3 & ~hold;
 
   // Coarse taps
   logic [2:0][63:0]   coarse_next;
@@ -299,8 +311,9 @@ module coefficient_update #(
   logic [3:0]                   fine_symbol [FINE_MACROS][5];
   logic                         fine_leaks [FINE_MACROS][5];
   logic signed [11:0]           fine_tap [FINE_MACROS][5];
-  logic signed [16:0]           leak_sum [FINE_MACROS][5];
-  logic signed [16:0]           leak_term [FINE_MACROS][5];
+  logic signed [11:0]           leak_shifted [FINE_MACROS][5];
+  logic                         leak_carry [FINE_MACROS][5];
+  logic signed [12:0]           leak_term [FINE_MACROS][5];
 
   always_comb begin
     for (int macro = 0; macro < FINE_MACROS; macro++) begin
@@ -315,8 +328,11 @@ module coefficient_update #(
         end
 
         fine_tap[macro][tap] = coefficient_words[4 + macro][12 * tap +: 12];
-        leak_sum[macro][tap] = 17'(fine_tap[macro][tap]) + 17'(leak_dither);
-        leak_term[macro][tap] = fine_leaks[macro][tap] ? (leak_sum[macro][tap] >>> leak_step_word) : 17'sd0;
+        // Split the dithered leak into the shifted tap and the carry of its low bits, to keep
+        // the dither sum out of the path: the carry is set when low bits + dither reach 2^sl.
+        leak_shifted[macro][tap] = fine_tap[macro][tap] >>> leak_step_word;
+        leak_carry[macro][tap] = (16'($signed(fine_tap[macro][tap])) & leak_mask) > leak_threshold;
+        leak_term[macro][tap] = fine_leaks[macro][tap] ? 13'(leak_shifted[macro][tap]) + 13'(leak_carry[macro][tap]) : 13'sd0;
 
         fine_next[macro][12 * tap +: 12] = saturate_12(22'(fine_tap[macro][tap])
                                                      + 22'(fine_level_term[fine_symbol[macro][tap]])
@@ -369,19 +385,26 @@ module coefficient_update #(
     end
   end
 
-  // Read a tap from C
+  // Taps of C by macro and tap, zero where none exists
+  logic [15:0][7:0][11:0] word_taps;
+
   always_comb begin
-    read_value = '0;
+    word_taps = '0;
     for (int macro = 0; macro < MACROS; macro++) begin
-      if (command_macro == 4'(macro)) begin
-        if (macro < 4) begin
-          read_value = 12'($signed(coefficient_words[macro][8 * command_tap +: 8]));
-        end else if (command_tap < 3'd5) begin
-          read_value = coefficient_words[macro][12 * command_tap +: 12];
+      if (macro < 4) begin
+        for (int tap = 0; tap < 8; tap++) begin
+          word_taps[macro][tap] = 12'($signed(coefficient_words[macro][8 * tap +: 8]));
+        end
+      end else begin
+        for (int tap = 0; tap < 5; tap++) begin
+          word_taps[macro][tap] = coefficient_words[macro][12 * tap +: 12];
         end
       end
     end
   end
+
+  // Read a tap from C
+  assign read_value = word_taps[command_macro][command_tap];
 
   always_ff @(posedge clk) begin
     if (read_hit || command_invalid) begin
@@ -435,11 +458,19 @@ module coefficient_update #(
         word_next[macro] = fine_update ? fine_next[macro - 4] : {4'b0000, coefficient_words[macro][59:0]};
       end
 
-      if (write_hit[macro]) begin
-        if (macro < 4) begin
-          word_next[macro][8 * command_tap +: 8] = command_data[7:0];
-        end else if (command_tap < 3'd5) begin
-          word_next[macro][12 * command_tap +: 12] = command_data;
+      if (write_hit[macro] && macro < 4) begin
+        for (int tap = 0; tap < 8; tap++) begin
+          if (command_tap == 3'(tap)) begin
+            word_next[macro][8 * tap +: 8] = command_data[7:0];
+          end
+        end
+      end
+
+      if (write_hit[macro] && macro >= 4) begin
+        for (int tap = 0; tap < 5; tap++) begin
+          if (command_tap == 3'(tap)) begin
+            word_next[macro][12 * tap +: 12] = command_data;
+          end
         end
       end
 

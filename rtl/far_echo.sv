@@ -3,9 +3,11 @@
 module far_echo (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
-  input  logic        test_mode,
   input  logic [1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        test_mode,
   output logic [1:0]  scan_out,
   input  logic        sym_valid,
   input  logic [15:0] sym_data,
@@ -44,12 +46,15 @@ module far_echo (
   logic [2:0]            cfg_coef_tap_q;
   logic [11:0]           cfg_coef_data_q;
   logic [1:0]            read_address;
+  logic [3:0][1:0]       pair_read_address;
   logic [1:0]            read_address_used;
   logic [1:0]            coefficient_address;
   logic                  enable_word;
   logic [3:0]            shift_word;
   logic [14:0]           dither_mask;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [15:0]           dither_value;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [14:0]           scaled_dither;
   logic [2:0]            startup;
   logic                  accept;
@@ -111,9 +116,14 @@ module far_echo (
     cfg_coef_data_q <= cfg_coef_data;
   end
 
-  // Phase input register, kept as the read address ph + 2 of two samples ahead
+  // Phase input register, kept as the read address ph + 2 of two samples ahead.
+  // Each pair's macros get a copy of their own, which the synthesis must keep apart
+  // to hold the address fan-out short.
   always_ff @(posedge core_clk) begin
     read_address <= {~sym_phase[1], sym_phase[0]};
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_read_address[pair] <= {~sym_phase[1], sym_phase[0]};
+    end
   end
 
   // Address of the word in the coefficient registers
@@ -248,7 +258,7 @@ module far_echo (
       .code                (sym_data_q[pair]),
       .count               (count),
       .offset              (cfg_far_offset_q[pair]),
-      .read_address        (read_address),
+      .read_address        (pair_read_address[pair]),
       .coefficient_address (coefficient_address),
       .update_enable       (update_enable),
       .error_valid         (err_valid_q[pair]),

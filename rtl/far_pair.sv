@@ -36,8 +36,8 @@ module far_pair (
   logic [1:0][63:0]  read_data;
   logic [1:0][4:0][11:0] update_word;
   logic [1:0][4:0][11:0] next_word;
-  logic [3:0]        shift;
-  logic signed [26:0] scaled_error;
+  logic [1:0][3:0]   shift;
+  logic [1:0][26:0]  scaled_error;
   logic [9:0][11:0]  updated;
   logic [1:0]        write_enable;
   logic [1:0]        write_address;
@@ -109,19 +109,24 @@ module far_pair (
     coefficients[1] <= read_data[1][59:0];
   end
 
-  // Keep the step of the word read as the scale 15 - step, a copy a pair
+  // Keep the step of the word read as the scale 15 - step, a copy a macro
   always_ff @(posedge clk) begin
-    shift <= ~step;
+    shift <= {2{~step}};
   end
 
-  // Tap updates, with the error scaled by 2^(15 - step)
+  // Tap updates, with the error scaled by 2^(15 - step), a copy a macro
   assign update = update_enable && error_valid && window_valid;
-  assign scaled_error = 27'(error) <<< shift;
+
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      scaled_error[half] = 27'(error) <<< shift[half];
+    end
+  end
 
   for (genvar tap = 0; tap < 10; tap++) begin : g_tap
     far_update u_update (
       .tap           (coefficients[tap / 5][(tap % 5) * 12 +: 12]),
-      .scaled_error  (scaled_error),
+      .scaled_error  (scaled_error[tap / 5]),
       .code          (window[9 + tap]),
       .scaled_dither (scaled_dither),
       .updated       (updated[tap])

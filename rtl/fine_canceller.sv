@@ -16,8 +16,8 @@ module fine_canceller #(
   logic signed [11:0] coefficient [MACROS][5];
   logic [3:0]         symbol [MACROS][5];
   logic signed [16:0] product [MACROS][5];
-  logic signed [18:0] word_sum [MACROS][2];
-  logic signed [21:0] total_next;
+  logic signed [17:0] part_sum [MACROS][3];
+  logic signed [19:0] word_sum [MACROS];
   logic signed [21:0] total;
 
   // Own pair first, then one word for each other pair
@@ -35,29 +35,32 @@ module fine_canceller #(
     end
   end
 
-  // Products and first compression, two sums a word
+  // Products and first compression, three sums a word
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < MACROS; macro++) begin
-      word_sum[macro][0] <= 19'(product[macro][0]) + 19'(product[macro][1]) + 19'(product[macro][2]);
-      word_sum[macro][1] <= 19'(product[macro][3]) + 19'(product[macro][4]);
+      part_sum[macro][0] <= 18'(product[macro][0]) + 18'(product[macro][1]);
+      part_sum[macro][1] <= 18'(product[macro][2]) + 18'(product[macro][3]);
+      part_sum[macro][2] <= 18'(product[macro][4]);
     end
   end
 
-  // Adder tree
+  // Adder tree, a sum a word
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < MACROS; macro++) begin
+      word_sum[macro] <= 20'(part_sum[macro][0]) + 20'(part_sum[macro][1]) + 20'(part_sum[macro][2]);
+    end
+  end
+
+  // Sum and round
   always_comb begin
-    total_next = '0;
+    total = 22'sd32;
     for (int macro = 0; macro < MACROS; macro++) begin
-      total_next = total_next + 22'(word_sum[macro][0]) + 22'(word_sum[macro][1]);
+      total = total + 22'(word_sum[macro]);
     end
   end
 
   always_ff @(posedge clk) begin
-    total <= total_next;
-  end
-
-  // Round
-  always_ff @(posedge clk) begin
-    estimate <= 16'((total + 22'sd32) >>> 6);
+    estimate <= 16'(total >>> 6);
   end
 
 endmodule

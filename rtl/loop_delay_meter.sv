@@ -56,16 +56,16 @@ module loop_delay_meter (
   logic [31:0]      borrow;
   logic [25:0]      lag_zero;
 
-  logic [25:0]      candidate_value;
+  logic [26:0]      candidate_negated;
   logic [25:0]      candidate_magnitude;
   logic [4:0]       candidate_lag;
   logic             candidate_valid;
-  logic [25:0]      best_value;
+  logic [26:0]      best_negated;
   logic [25:0]      best_magnitude;
   logic [4:0]       best_lag;
 
   logic [3:0]       gain_shift;
-  logic [25:0]      scaled;
+  logic [26:0]      scaled;
   logic             probe_sent;
 
   // Probe of the next DAC edge
@@ -208,11 +208,11 @@ module loop_delay_meter (
 
   // Scan for the largest magnitude, lowest lag on a tie
   always_ff @(posedge clk) begin
-    candidate_value <= lag_zero;
+    candidate_negated <= -27'($signed(lag_zero));
     candidate_magnitude <= lag_zero[25] ? -lag_zero : lag_zero;
     candidate_lag <= count[4:0];
     if (candidate_valid && (candidate_lag == 5'd0 || candidate_magnitude > best_magnitude)) begin
-      best_value <= candidate_value;
+      best_negated <= candidate_negated;
       best_magnitude <= candidate_magnitude;
       best_lag <= candidate_lag;
     end
@@ -226,9 +226,9 @@ module loop_delay_meter (
     end
   end
 
-  // Gain with 6 fraction bits
+  // Gain with 6 fraction bits, negated since the DAC signal is subtracted ahead of the ADC
   assign gain_shift = exponent - 4'd6;
-  assign scaled = $signed(best_value) >>> gain_shift;
+  assign scaled = $signed(best_negated) >>> gain_shift;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,9 +240,9 @@ module loop_delay_meter (
     end else if (state == RESULT) begin
       result_valid <= 1'b1;
       lag <= best_lag;
-      if ($signed(scaled) > 26'sd2047) begin
+      if ($signed(scaled) > 27'sd2047) begin
         gain <= 12'h7FF;
-      end else if ($signed(scaled) < -26'sd2048) begin
+      end else if ($signed(scaled) < -27'sd2048) begin
         gain <= 12'h800;
       end else begin
         gain <= scaled[11:0];

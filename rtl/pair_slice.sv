@@ -147,23 +147,23 @@ module pair_slice #(
   // Loop delay of the coming samples
   logic [4:0] delay_ahead;
   logic [4:0] delay_next;
-  logic [4:0] delay_now;
+  logic [4:0] filter_offset;
   logic [1:0] error_delay;
   logic [2:0] regressor_delay;
   logic [4:0] update_wait;
   logic [4:0] leak_offset;
 
-  // Delay of sample n is the value captured at edge n - 2, so the truncation
-  // regressors can be picked two edges before the update
+  // Delay of sample n is the value captured at edge n - 2. Every term of the
+  // update of sample n takes that value, whichever edge computes it.
   assign delay_ahead = (loop_delay < 5'd2) ? 5'd2 : loop_delay;
-  assign update_wait = 5'((6'(delay_ahead) + 6'd10) >> 2);
+  assign update_wait = 5'((6'(delay_ahead) + 6'd11) >> 2);
+  assign error_delay = 2'(5'd0 - delay_ahead);
 
   always_ff @(posedge core_clk) begin
     delay_next <= delay_ahead;
-    delay_now <= delay_next;
-    error_delay <= 2'(5'd1 - delay_ahead);
+    filter_offset <= delay_next - 5'd2;
     regressor_delay <= 3'(update_wait - 5'd3);
-    leak_offset <= 5'((7'd3 * (7'(delay_ahead) + 7'd1) + 7'd2) >> 2);
+    leak_offset <= 5'((7'd3 * (7'(delay_next) + 7'd1) + 7'd2) >> 2);
   end
 
   // Sample ready pipeline
@@ -264,7 +264,7 @@ module pair_slice #(
     .clk              (core_clk),
     .coefficient_word (coefficient_words[3]),
     .truncation_error (truncation_error),
-    .filter_delay     (delay_now),
+    .filter_offset    (filter_offset),
     .update_delay     (delay_ahead),
     .update_regressor (truncation_regressor),
     .estimate         (truncation_estimate)

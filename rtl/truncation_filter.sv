@@ -4,7 +4,7 @@ module truncation_filter (
   input  logic             clk,
   input  logic [63:0]      coefficient_word,
   input  logic [7:0]       truncation_error,
-  input  logic [4:0]       filter_delay,
+  input  logic [4:0]       filter_offset,
   input  logic [4:0]       update_delay,
   output logic [7:0][7:0]  update_regressor,
   output logic [12:0]      estimate
@@ -17,6 +17,7 @@ module truncation_filter (
   logic signed [7:0]  coefficient [8];
   logic signed [7:0]  filter_error [8];
   logic signed [15:0] product [8];
+  logic signed [16:0] pair_sum [4];
   logic signed [18:0] total;
 
   assign history = {history_older, truncation_error};
@@ -36,7 +37,7 @@ module truncation_filter (
   // Error taps at the loop delay
   always_ff @(posedge clk) begin
     for (int tap = 0; tap < 8; tap++) begin
-      filter_error[tap] <= history[6'(filter_delay) + 6'(tap) - 6'd2];
+      filter_error[tap] <= history[6'(filter_offset) + 6'(tap)];
     end
   end
 
@@ -53,13 +54,16 @@ module truncation_filter (
   end
 
   always_ff @(posedge clk) begin
-    total <= 19'(product[0]) + 19'(product[1]) + 19'(product[2]) + 19'(product[3])
-           + 19'(product[4]) + 19'(product[5]) + 19'(product[6]) + 19'(product[7]);
+    for (int pair = 0; pair < 4; pair++) begin
+      pair_sum[pair] <= 17'(product[2 * pair]) + 17'(product[2 * pair + 1]);
+    end
   end
 
-  // Round
+  // Sum and round
+  assign total = 19'(pair_sum[0]) + 19'(pair_sum[1]) + 19'(pair_sum[2]) + 19'(pair_sum[3]) + 19'sd32;
+
   always_ff @(posedge clk) begin
-    estimate <= 13'((total + 19'sd32) >>> 6);
+    estimate <= 13'(total >>> 6);
   end
 
 endmodule
