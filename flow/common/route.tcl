@@ -1,0 +1,39 @@
+# Routing stage
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/common/procs.tcl
+source $flow_dir/common/summary.tcl
+
+read_db $build_dir/cts.odb
+source $platform_dir/setRC.tcl
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $flow_dir/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+source $flow_dir/$level/clock.tcl
+
+# Global route, leaving a quarter of each layer for the detailed router
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+global_route -congestion_report_file $report_dir/congestion.rpt
+estimate_parasitics -global_routing
+write_summary global_route
+
+# Repair on the global routes, then route the changes again
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# Hold on global routes read about 20 ps better than on the extracted wires, so keep that much more
+repair_timing -hold -hold_margin [expr {$hold_margin + 20}]
+detailed_placement
+global_route -end_incremental
+repair_antennas
+
+# Detailed route
+detailed_route -output_drc $report_dir/route_drc.rpt \
+  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -or_seed $::env(SEED)
+check_antennas -report_file $report_dir/antennas.rpt
+
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def

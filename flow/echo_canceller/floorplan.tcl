@@ -1,0 +1,90 @@
+# Top floorplan
+
+set site_width 0.054
+set row_height 0.27
+
+# Partition instances and their sizes
+set block [ord::get_db_block]
+set slices [instances_of pair_slice]
+set far_echo [instances_of far_echo]
+if {[llength $slices] != 4 || [llength $far_echo] != 1} {
+  error "expected four slices and one far echo partition, found $slices $far_echo"
+}
+set slice_master [[$block findInst [lindex $slices 0]] getMaster]
+set slice_width [microns [$slice_master getWidth]]
+set slice_height [microns [$slice_master getHeight]]
+set far_master [[$block findInst $far_echo] getMaster]
+set far_width [microns [$far_master getWidth]]
+set far_height [microns [$far_master getHeight]]
+
+# Height: two slice rows with a channel between them, or the far echo partition just above
+# the keep-out, whose side is sqrt(0.12 * 2.5) = 0.548 of the height
+set keep_out_ratio [expr {sqrt($keep_out_share * $aspect_ratio)}]
+set height_rows [expr {2 * $slice_height + $channel_width + 2 * $edge_margin}]
+set height_far [expr {($far_height + $keep_out_gap + $edge_margin) / (1 - $keep_out_ratio)}]
+
+# Width: two slices, the far echo partition beside slice D, channels and edge margins
+set width_row [expr {2 * $slice_width + $far_width + 2 * $channel_width + 2 * $edge_margin}]
+set die_height [expr {max($height_rows, $height_far, $width_row / $aspect_ratio)}]
+set die_height [snap_up $die_height 2.16]
+set die_width [snap_up [expr {$aspect_ratio * $die_height}] 0.432]
+set keep_out [snap_up [expr {sqrt($keep_out_share * $die_width * $die_height)}] 0.432]
+puts [format "Outline: die %.3f x %.3f um, keep-out %.3f um square" $die_width $die_height $keep_out]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Partitions on a 0.432 x 2.16 um grid, where sites, rows and the M4 and M5 tracks
+# all meet, so that their pins stay on the top's tracks
+set west_x [snap_up $edge_margin 0.432]
+set east_x [snap_down [expr {$west_x + $slice_width + $channel_width}] 0.432]
+set south_y [snap_up $edge_margin 2.16]
+set north_y [snap_down [expr {$die_height - $edge_margin - $slice_height}] 2.16]
+foreach slice $slices position [list [list $west_x $south_y] [list $east_x $south_y] \
+                                    [list $west_x $north_y] [list $east_x $north_y]] {
+  place_macro -macro_name $slice -location $position -orientation R0 -exact
+}
+set far_x [snap_down [expr {$die_width - $edge_margin - $far_width}] 0.432]
+set far_y [snap_down [expr {$die_height - $edge_margin - $far_height}] 2.16]
+place_macro -macro_name $far_echo -location [list $far_x $far_y] -orientation R0 -exact
+
+# Keep cells and wires out of the PLL's corner
+set keep_out_box [list [expr {$die_width - $keep_out}] 0 $die_width $keep_out]
+set dbu [$block getDbUnitsPerMicron]
+set keep_out_dbu [lmap value $keep_out_box {expr {round($value * $dbu)}}]
+odb::dbBlockage_create $block {*}$keep_out_dbu
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keep_out_dbu
+}
+
+# Cut the rows short of the keep-out, by the gap kept beside it
+set row_end [expr {round(([lindex $keep_out_box 0] - $keep_out_gap) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [lindex $keep_out_dbu 3] || [$box xMax] <= $row_end} {
+    continue
+  }
+  set site [$row getSite]
+  set sites [expr {($row_end - [$box xMin]) / [$site getWidth]}]
+  set name [$row getName]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+}
+exclude_io_pin_region -region bottom:[lindex $keep_out_box 0]-$die_width
+exclude_io_pin_region -region right:0-$keep_out
+
+# Clock from the PLL on the south edge beside the keep-out
+place_pin -pin_name core_clk -layer M5 \
+  -location [list [expr {[lindex $keep_out_box 0] - 2.0}] 0] -force_to_die_boundary
+
+# Pin edges
+constrain_pin_sides {
+  top    {sym_* rx_*}
+  bottom {adc_* dac_*}
+  left   {ring_* core_rst_n scan_* test_mode}
+} {core_clk}

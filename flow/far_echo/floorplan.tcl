@@ -1,0 +1,59 @@
+# Far echo floorplan
+
+set site_width 0.054
+set row_height 0.27
+
+# Each pair's coefficient macros face each other, and the history memories of pairs A and B,
+# and of C and D, stand between their coefficient pairs
+foreach name [instances_of fakeregfile_64x64] {
+  regexp {g_pair\\?\[(\d)\\?\]} $name -> pair
+  lappend coefficients($pair) $name
+}
+foreach name [instances_of fakeram7_256x32] {
+  regexp {g_pair\\?\[(\d)\\?\]} $name -> pair
+  set history($pair) $name
+}
+set pairs [list $coefficients(0) [list $history(0) $history(1)] $coefficients(1) \
+                $coefficients(2) [list $history(2) $history(3)] $coefficients(3)]
+set macros [concat {*}$pairs]
+
+# Width from the macro row, height from the cell area at the target utilization over the
+# core less the macros. Taps, the clock tree and the repair and hold buffers of the routed
+# layout add about 15% to the netlist's area.
+set core_width [snap_up [macro_pairs_width $pairs $macro_channel_width] $site_width]
+set cell_area [expr {[standard_cell_area] * 1.15}]
+set core_height [expr {($cell_area / $target_utilization + [macro_area $macros]) / $core_width}]
+set core_height [snap_up $core_height $row_height]
+if {[info exists frozen_core]} {
+  lassign $frozen_core core_width core_height
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um" \
+  $core_width $core_height $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin \
+                [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# Macro row across the middle
+set row_center [expr {$core_margin + $core_height / 2}]
+lassign [place_macro_pairs $pairs $core_margin $row_center $macro_channel_width $channel_mouth] \
+  west_span east_span
+
+# Keep side pins off the macro row, whose M4 blocks them
+exclude_io_pin_region -region left:[expr {[lindex $west_span 0] - 1}]-[expr {[lindex $west_span 1] + 1}]
+exclude_io_pin_region -region right:[expr {[lindex $east_span 0] - 1}]-[expr {[lindex $east_span 1] + 1}]
+
+# Clock on the south edge, toward the clock entry beside the keep-out
+place_pin -pin_name core_clk -layer M5 \
+  -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+
+# Pin edges: errors and estimates toward the slices, settings toward the top logic below
+constrain_pin_sides {
+  top    {sym_*}
+  left   {err_* far_data*}
+  bottom {cfg_* sts_* scan_* core_rst_n test_mode}
+} {core_clk}

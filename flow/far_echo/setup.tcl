@@ -1,0 +1,42 @@
+# Far echo settings
+
+set design far_echo
+set partitions {}
+set macro_masters {fakeregfile_64x64 fakeram7_256x32}
+
+# Cell libraries
+set threshold_flavors {R L SL}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
+
+# Floorplan
+set target_utilization 0.53
+# Channel between the pin edges of a macro pair: at 7 um the 650 nets of a pair's
+# registers could not leave it (490 tracks), at 10.8 um global routing has room
+set macro_channel_width 10.8
+set channel_mouth 8.0
+set core_margin 1.08
+set macro_halo {0.54 0.54}
+set pin_layers {M4 M5}
+
+# Taps and fill
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Supply straps on M5 are the partition's supply pins
+set supply_style partition
+set supply_strap {width 0.216 spacing 0.216 pitch 5.4 offset 1.35}
+
+# Routing
+set signal_layers {M2 M5}
+set clock_layers {M4 M5}
+
+# Scan chains: scan-in port, scan-out port, clock
+set scan_chains {
+  {scan_in[0] scan_out[0] core_clk}
+  {scan_in[1] scan_out[1] core_clk}
+}
+set scan_exclude {}
+
+# Placement
+set placement_density 0.62
