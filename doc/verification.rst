@@ -59,6 +59,10 @@ a line.
    * - ``expected.mem``
      - for each edge t = 0 to T - 1 five words: ``dac_valid``, ``dac_data``, ``rx_valid``,
        ``rx_data[47:24]``, ``rx_data[23:0]``
+   * - ``residual.mem``
+     - words 0 and 1: the first edge of the residual window and the edge after it. Words 2 to 5:
+       the bound on the mean square of ``rx_data`` of pairs A to D over the valid samples in the
+       window, in LSB squared, which is twice the model's residual power rounded up, plus 1
 
 The testbench releases ``ring_rst_n`` first, makes the ring writes of ``setup.mem`` while the
 core is still in reset, and releases ``core_rst_n`` so that edge 0 falls 100 ``ring_clk`` periods

@@ -17,11 +17,6 @@ FAR_TAPS = 10
 WINDOW_LENGTH = 19
 READY_SYMBOLS = 42
 
-# Own fine taps 0 to 11 and other-pair taps 0 to 3 leak
-LEAKING_FINE_TAPS = np.array(
-    [tap < OWN_COARSE_TAPS for tap in range(OWN_FINE_TAPS)]
-    + [tap < OTHER_COARSE_TAPS for tap in range(OTHER_FINE_TAPS)] * 3)
-
 RESET_EDGE = 4
 CLEAR_EDGES = 4
 FIRST_TAKEN_EDGE = RESET_EDGE + CLEAR_EDGES + 1
@@ -98,7 +93,19 @@ def gain_main_tap(gain):
 
 
 def coarse_delay(loop_delay):
-    return 4 * ((loop_delay + 7 + 3) // 4)
+    return 4 * ((loop_delay + 8 + 3) // 4)
+
+
+def leak_offset(loop_delay):
+    # symbols taken in the L' + 1 cycles from a coarse tap's sample to its ADC sample
+    return (3 * (loop_delay + 1) + 2) >> 2
+
+
+def leaking_fine_taps(loop_delay):
+    first = leak_offset(loop_delay)
+    own = [first <= tap < first + OWN_COARSE_TAPS for tap in range(OWN_FINE_TAPS)]
+    other = [first <= tap < first + OTHER_COARSE_TAPS for tap in range(OTHER_FINE_TAPS)]
+    return np.array(own + other * 3)
 
 
 class Settings:
@@ -206,38 +213,46 @@ class PhaseTracker:
         self.phase = 0
         self.valid = 0
         self.previous_valid = 0
-        self.gap_runs = [0, 0, 0]
+        self.edge_count = 0
+        self.gap_edge = 0
+        self.gap_phase = 0
+        self.gap_run = 0
         self.hold_left = 0
         self.cadence_errors = 0
         self.realignments = 0
 
     def edge(self, sym_valid):
         restart = False
+        realigned = False
+        gap = not self.valid and self.previous_valid
 
         # judge the cycle in the register
         if not self.aligned:
-            if not self.valid and self.previous_valid:
+            if gap:
                 self.aligned = True
                 restart = True
         else:
-            if self.valid and self.phase == 3:
+            if (self.valid and self.phase == 3) or (gap and self.phase != 3):
                 self.cadence_errors = min(self.cadence_errors + 1, 0xFFFF)
-            if not self.valid and self.phase != 3 and self.previous_valid:
-                self.cadence_errors = min(self.cadence_errors + 1, 0xFFFF)
-            if self.phase != 3:
-                if self.valid:
-                    self.gap_runs[self.phase] = 0
+            if gap and self.phase == 3:
+                self.gap_run = 0
+            elif gap:
+                if self.gap_run and self.edge_count == self.gap_edge + 4 and self.phase == self.gap_phase:
+                    self.gap_run += 1
                 else:
-                    self.gap_runs[self.phase] += 1
-                    if self.gap_runs[self.phase] == 4:
-                        self.realignments = min(self.realignments + 1, 0xFFFF)
-                        self.gap_runs = [0, 0, 0]
-                        restart = True
+                    self.gap_run = 1
+                self.gap_edge = self.edge_count
+                self.gap_phase = self.phase
+                if self.gap_run == 4:
+                    self.realignments = min(self.realignments + 1, 0xFFFF)
+                    self.gap_run = 0
+                    restart = True
+                    realigned = True
 
-        # phase and hold of the cycle being captured
+        # phase and hold of the cycle being captured; the first alignment holds nothing
         if restart:
             phase = 0
-            self.hold_left = 4
+            self.hold_left = 4 if realigned else 0
         else:
             phase = (self.phase + 1) % PHASES
         hold = self.hold_left > 0
@@ -247,6 +262,7 @@ class PhaseTracker:
         self.previous_valid = self.valid
         self.valid = sym_valid
         self.phase = phase
+        self.edge_count += 1
         return phase, hold
 
 
@@ -280,6 +296,7 @@ class PairSlice:
         self.top = top
         self.loop_delay = max(settings.loop_delay(pair), 2)
         self.coarse_delay = coarse_delay(self.loop_delay)
+        self.leaking_taps = leaking_fine_taps(self.loop_delay)
         self.coarse = np.zeros((PHASES, OWN_COARSE_TAPS + 3 * OTHER_COARSE_TAPS), dtype=np.int64)
         self.truncation = np.zeros((PHASES, TRUNCATION_TAPS), dtype=np.int64)
         self.fine = np.zeros((PHASES, OWN_FINE_TAPS + 3 * OTHER_FINE_TAPS), dtype=np.int64)
@@ -341,10 +358,10 @@ class PairSlice:
         self.filter(edge - 1)
         self.update(edge - 1)
 
-        # register the scaled coarse error with the gain before this edge
-        source = edge - self.coarse_delay + 1 + self.loop_delay
-        self.scaled_error[edge] = scaled_error(self.error[source], self.gain)
-        self.scaled_valid[edge] = self.error_valid[source]
+        # register the scaled coarse error of sample edge+1 with the gain before this edge
+        source = edge + 2 - self.coarse_delay + self.loop_delay
+        self.scaled_error[edge + 1] = scaled_error(self.error[source], self.gain)
+        self.scaled_valid[edge + 1] = self.error_valid[source]
 
         self.write_back(edge - 2, edge)
 
@@ -399,7 +416,7 @@ class PairSlice:
         if settings.fine_enable and valid:
             regressor = self.fine_regressor(sample, 6)
             leak_step = settings.leak_step
-            leak = np.where(LEAKING_FINE_TAPS, (fine + dither.reversed_dither(leak_step)) >> leak_step, 0)
+            leak = np.where(self.leaking_taps, (fine + dither.reversed_dither(leak_step)) >> leak_step, 0)
             step = lms_step(error * regressor, dither.dither(settings.fine_step), settings.fine_step)
             fine = saturate(fine + step - leak, 12)
             updated[2] = True

@@ -245,6 +245,7 @@ def generate(case, directory):
         rx_word = sum((value & 0xFFF) << (12 * pair) for pair, value in enumerate(rx_data))
         expected.append([int(dac_valid), dac_word, int(rx_valid), rx_word >> 24, rx_word & 0xFFFFFF])
     write_words(os.path.join(folder, "expected.mem"), expected)
+    write_words(os.path.join(folder, "residual.mem"), [[start, case.edges]] + [bound])
 
     # case parameters
     first_ready = next((edge for edge, row in enumerate(outputs) if row[0]), -1)

@@ -125,8 +125,22 @@ def test_dac_code_at_port():
     assert checked == 400 - 123
 
 
+def test_leak_and_coarse_delays():
+    # Dl = (3 (L' + 1) + 2) >> 2 and Dc = 4 ceil((L' + 8) / 4)
+    assert [model.leak_offset(delay) for delay in (2, 6, 8, 31)] == [2, 5, 7, 24]
+    assert [model.coarse_delay(delay) for delay in (2, 4, 5, 8, 31)] == [12, 12, 16, 16, 40]
+    own = [tap for tap in range(15) if model.leaking_fine_taps(8)[tap]]
+    other = [tap for tap in range(5) if model.leaking_fine_taps(8)[15 + tap]]
+    assert own == list(range(7, 15)) and other == []
+    own = [tap for tap in range(15) if model.leaking_fine_taps(2)[tap]]
+    other = [[tap for tap in range(5) if model.leaking_fine_taps(2)[15 + 5 * pair + tap]] for pair in range(3)]
+    assert own == list(range(2, 14)) and other == [[2, 3, 4]] * 3
+    assert not model.leaking_fine_taps(31).any()
+
+
 def test_fine_update():
-    canceller = model.EchoCanceller(settings(enable=0x04, steps=0x0600, step_far=0x40))
+    # L' = 2, so own taps 2 to 13 and other-pair taps 2 to 4 leak
+    canceller = model.EchoCanceller(settings(enable=0x04, steps=0x0600, step_far=0x40, loop_delay=2))
     history = canceller.history
     codes = {24: 0x83, 20: 0x60, 10: 0x0B}
     for sample in range(31):
@@ -134,6 +148,8 @@ def test_fine_update():
     pair_slice = canceller.slices[0]
     fine = np.zeros(30, dtype=np.int64)
     fine[0] = 100
+    fine[4] = 300
+    fine[13] = -200
     fine[14] = -200
     fine[15] = 50
     fine[19] = -2045
@@ -144,20 +160,52 @@ def test_fine_update():
     pair_slice.update(30)
     new_fine = pair_slice.update_words[30][3]
 
-    # own tap 0, leaking: s = 7, (-259 + 3) >> 6 = -4, leak (100 + 10) >> 4 = 6
-    assert new_fine[0] == 90
+    # own tap 0, no leak: s = 7, (-259 + 3) >> 6 = -4
+    assert new_fine[0] == 96
 
-    # own tap 14: s = -9, (333 + 3) >> 6 = 5
+    # own tap 4, leaking: s = 1, (-37 + 3) >> 6 = -1, leak (300 + 10) >> 4 = 19
+    assert new_fine[4] == 280
+
+    # own tap 13, leaking: s = 1, leak (-200 + 10) >> 4 = -12
+    assert new_fine[13] == -189
+
+    # own tap 14, no leak: s = -9, (333 + 3) >> 6 = 5
     assert new_fine[14] == -195
 
-    # pair B tap 0, leaking: s = -15, (555 + 3) >> 6 = 8, leak (50 + 10) >> 4 = 3
-    assert new_fine[15] == 55
+    # pair B tap 0, no leak: s = -15, (555 + 3) >> 6 = 8
+    assert new_fine[15] == 58
 
-    # pair B tap 4: s = 13, (-481 + 3) >> 6 = -8, saturated
-    assert new_fine[19] == -2048
+    # pair B tap 4, leaking: s = 13, (-481 + 3) >> 6 = -8, leak (-2045 + 10) >> 4 = -128
+    assert new_fine[19] == -1925
 
-    # own tap 1: s = 1, (-37 + 3) >> 6 = -1
-    assert new_fine[1] == -1
+    # own taps 1 and 2, pair B tap 2: s = 1, step -1, leak 0
+    assert new_fine[1] == -1 and new_fine[2] == -1 and new_fine[17] == -1
+
+
+def test_coarse_update_timing():
+    # L' = 6: Dc = 16, error of sample n - 9, symbols from s[12 + i], eg registered at edge n - 1
+    canceller = model.EchoCanceller(settings(enable=0x01, steps=0x0002, loop_delay=6))
+    pair_slice = canceller.slices[0]
+    for sample in range(201):
+        canceller.history.edge(sample, True, 0x0003 if sample == 188 else 0)
+    pair_slice.error[191] = -2
+    pair_slice.error_valid[191] = True
+    pair_slice.gain = 1000
+    pair_slice.edge(199)
+    pair_slice.gain = 256
+    pair_slice.edge(200)
+
+    # (-2000 + 32) >> 6 = -31, with the gain before edge 199
+    assert pair_slice.scaled_error[200] == -31 and pair_slice.scaled_valid[200]
+
+    # sample 188 is s[12] after edge 200: own tap 0 at level 7, tap 1 at level 1
+    pair_slice.read_words[200] = (0, np.full(24, 10, dtype=np.int64), np.zeros(8, dtype=np.int64),
+                                  np.zeros(30, dtype=np.int64))
+    pair_slice.dither.value = 0
+    pair_slice.update(200)
+    coarse = pair_slice.update_words[200][1]
+    assert coarse[0] == 10 + (-217 >> 2)
+    assert coarse[1] == 10 + (-31 >> 2)
 
 
 def test_truncation_update_and_gain():
@@ -217,8 +265,7 @@ def test_phase_tracker_out_of_cadence_symbol():
     assert phases[9:] == [0, 1, 2, 3] * 4
     assert tracker.cadence_errors == 1
     assert tracker.realignments == 0
-    assert holds[9:13] == [True] * 4
-    assert not any(holds[13:])
+    assert not any(holds)
 
 
 def test_phase_tracker_realignment():
@@ -238,6 +285,41 @@ def test_phase_tracker_realignment():
 
     # gaps at 14, 18, 22, 26 and symbols in phase 3 at 16, 20, 24
     assert tracker.cadence_errors == 7
+
+
+def test_phase_tracker_idle_line_has_no_gaps():
+    # aligned at edge 8, then the line goes idle: no gap, no error, no realignment
+    stream = [0] * 5 + [1, 1, 1, 0] * 2 + [0] * 40
+    tracker, phases, holds = run_tracker(stream)
+    assert phases[9:13] == [0, 1, 2, 3]
+    assert tracker.cadence_errors == 0
+    assert tracker.realignments == 0
+    assert not any(holds)
+
+
+def test_phase_tracker_counts_only_once_aligned():
+    # ten symbols in a row before the aligning gap at edge 15 count nothing
+    stream = [0] * 5 + [1] * 10 + [0] + [1, 1, 1, 0] * 4
+    tracker, phases, holds = run_tracker(stream)
+    assert phases[16:21] == [0, 1, 2, 3, 0]
+    assert tracker.cadence_errors == 0
+    assert tracker.realignments == 0
+    assert not any(holds)
+
+
+def test_phase_tracker_phase_3_gap_restarts_run():
+    # gaps in phase 1 at 14, 18 and 22, a gap in phase 3 at 24, then 26 and 30: no realignment
+    stream = [0] * 5 + [1, 1, 1, 0] * 2 + [1, 0, 1, 1] * 2 + [1, 0, 1, 0] + [1, 0, 1, 1] * 2 + [1, 1, 1, 1] * 2
+    tracker, phases, holds = run_tracker(stream)
+    assert phases[13:17] == [0, 1, 2, 3]
+    assert tracker.realignments == 0
+    assert not any(holds)
+
+    # the same without the phase 3 gap realigns at the fourth gap
+    stream[24] = 1
+    tracker, phases, holds = run_tracker(stream)
+    assert tracker.realignments == 1
+    assert holds[27:31] == [True] * 4
 
 
 def closed_loop(echo, far, far_offset, loop_delay, canceller, edges):

@@ -141,6 +141,10 @@ module echo_canceller_tb;
   logic [31:0] setup_words [129];
   logic [31:0] stimulus_words [7 * MAX_EDGES + 1];
   logic [31:0] expected_words [5 * MAX_EDGES];
+  logic [31:0] residual_words [6];
+  bit          residual_check;
+  longint      residual_sum [4];
+  int          residual_count;
 
   int          setup_count;
   logic [7:0]  setup_address [64];
@@ -161,6 +165,7 @@ module echo_canceller_tb;
   int          tx_gap;
   bit          extra_symbol_request;
   bit          extra_gap_request;
+  int          double_gap_frames;
   int          extra_gap_phase;
   bit          constant_symbols;
   logic [15:0] constant_data;
@@ -297,6 +302,7 @@ module echo_canceller_tb;
     extra_symbol_request = 0;
     extra_gap_request = 0;
     extra_gap_phase = 1;
+    double_gap_frames = 0;
     constant_symbols = 0;
     constant_data = '0;
     impulse_request = 0;
@@ -481,6 +487,7 @@ module echo_canceller_tb;
   endtask
 
   task automatic compare_case(input int k);
+    int x;
     logic [31:0] word [5];
     logic [31:0] seen [5];
     string field [5];
@@ -507,6 +514,13 @@ module echo_canceller_tb;
         if (mismatches <= 10)
           $display("MISMATCH edge %0d %s expected %h got %h", k, field[i], word[i], seen[i]);
       end
+    end
+    if (rx_valid && residual_check && k >= int'(residual_words[0]) && k < int'(residual_words[1])) begin
+      for (int q = 0; q < 4; q++) begin
+        x = signed_field(64'(rx_data), 12 * q, 12);
+        residual_sum[q] += longint'(x) * longint'(x);
+      end
+      residual_count++;
     end
     if (rx_valid) begin
       if (case_first_valid < 0)
@@ -562,6 +576,9 @@ module echo_canceller_tb;
       end else if (traffic_on && extra_gap_request && next_sym_valid && tx_phase == extra_gap_phase) begin
         next_sym_valid = 0;
         extra_gap_request = 0;
+      end else if (traffic_on && double_gap_frames > 0 && next_sym_valid && tx_phase == extra_gap_phase) begin
+        next_sym_valid = 0;
+        double_gap_frames--;
       end
       next_sym_data = 16'(random_word());
       if (next_sym_valid && impulse_request) begin
@@ -620,6 +637,11 @@ module echo_canceller_tb;
       end
     end else begin
       phase = (tracker_phase + 1) % 4;
+      if ((valid && phase == 3) || (!valid && tracker_last_valid && phase != 3))
+        if (expected_cadence_errors < 16'hFFFF)
+          expected_cadence_errors++;
+      if (!valid && tracker_last_valid && phase == 3)
+        tracker_gap_run = 0;
       if (!valid && tracker_last_valid && phase != 3) begin
         if (tracker_gap_run > 0 && coming == tracker_gap_edge + 4 && phase == tracker_gap_phase)
           tracker_gap_run++;
@@ -636,9 +658,6 @@ module echo_canceller_tb;
           mirror_skip_to = coming + 2;
         end
       end
-      if ((valid && phase == 3) || (!valid && tracker_last_valid && phase != 3))
-        if (expected_cadence_errors < 16'hFFFF)
-          expected_cadence_errors++;
     end
     tracker_phase = phase;
     tracker_last_valid = valid;
@@ -984,7 +1003,7 @@ module echo_canceller_tb;
                      unit, macro, phase, tap, value, expected));
   endtask
 
-  task automatic expect_counters(input string what, input bit realign_ambiguous);
+  task automatic expect_counters(input string what);
     logic [15:0] errors;
     logic [15:0] realignments;
     reg_read(ADDR_CADENCE_ERRORS, errors);
@@ -993,8 +1012,7 @@ module echo_canceller_tb;
              expected_cadence_errors, expected_realignments);
     if (realignments != 16'(expected_realignments))
       fail($sformatf("%s: REALIGNMENTS %0d, expected %0d", what, realignments, expected_realignments));
-    if (errors != 16'(expected_cadence_errors)
-        && !(realign_ambiguous && errors == 16'(expected_cadence_errors + expected_realignments)))
+    if (errors != 16'(expected_cadence_errors))
       fail($sformatf("%s: CADENCE_ERRORS %0d, expected %0d", what, errors, expected_cadence_errors));
   endtask
 
@@ -1005,11 +1023,20 @@ module echo_canceller_tb;
     reg_expect(ADDR_GAIN_TERM + 8'd3, 16'(d & 12'hFFF));
   endtask
 
-  // One coefficient of each unit of slice A and the far echo, and all gain terms
+  // Four coarse and four truncation taps and one fine tap of slice A, one far-echo tap, and all gain terms
   task automatic take_snapshot();
     logic [15:0] gain;
-    coef_read(0, 0, 0, 0, snapshot[0]);
-    coef_read(0, 3, 1, 1, snapshot[1]);
+    int tap;
+    snapshot[0] = 0;
+    for (int i = 0; i < 4; i++) begin
+      coef_read(0, 0, 0, i, tap);
+      snapshot[0] = (snapshot[0] << 8) | (tap & 8'hFF);
+    end
+    snapshot[1] = 0;
+    for (int i = 0; i < 4; i++) begin
+      coef_read(0, 3, 1, i, tap);
+      snapshot[1] = (snapshot[1] << 8) | (tap & 8'hFF);
+    end
     coef_read(0, 4, 2, 2, snapshot[2]);
     coef_read(4, 0, 3, 0, snapshot[3]);
     for (int q = 0; q < 4; q++) begin
@@ -1029,7 +1056,7 @@ module echo_canceller_tb;
     for (int q = 0; q < 4; q++)
       if (earlier[4 + q] != snapshot[4 + q])
         changed[4] = 1;
-    $display("%s: coarse %0d truncation %0d fine %0d far %0d gain A %03h, changes %b", test_name,
+    $display("%s: coarse %08h truncation %08h fine %0d far %0d gain A %03h, changes %b", test_name,
              snapshot[0], snapshot[1], snapshot[2], snapshot[3], snapshot[4], changed);
   endtask
 
@@ -1091,6 +1118,7 @@ module echo_canceller_tb;
     $readmemh({case_folder, "/setup.mem"}, setup_words);
     $readmemh({case_folder, "/stimulus.mem"}, stimulus_words);
     $readmemh({case_folder, "/expected.mem"}, expected_words);
+    load_residual();
     clear_channel();
     for (int i = 0; i < CHANNEL_WORDS; i++) begin
       if ($isunknown(channel_words[i]))
@@ -1107,6 +1135,40 @@ module echo_canceller_tb;
       fail($sformatf("expected.mem of %s is short", case_folder));
     case_pending = 1;
     $display("%s: case %s, %0d edges, %0d setup writes", test_name, case_folder, case_edges, setup_count);
+  endtask
+
+  // Residual bound of the case, if it has one
+  task automatic load_residual();
+    int file;
+    residual_check = 0;
+    residual_count = 0;
+    for (int q = 0; q < 4; q++)
+      residual_sum[q] = 0;
+    file = $fopen({case_folder, "/residual.mem"}, "r");
+    if (file == 0)
+      return;
+    $fclose(file);
+    for (int i = 0; i < 6; i++)
+      residual_words[i] = 'x;
+    $readmemh({case_folder, "/residual.mem"}, residual_words);
+    if ($isunknown(residual_words[5]))
+      fail($sformatf("residual.mem of %s is short", case_folder));
+    residual_check = 1;
+  endtask
+
+  task automatic check_residual();
+    real power;
+    if (!residual_check)
+      fail($sformatf("case %s has no residual bound", case_folder));
+    if (residual_count == 0)
+      fail("no valid cancelled sample in the residual window");
+    for (int q = 0; q < 4; q++) begin
+      power = real'(residual_sum[q]) / real'(residual_count);
+      $display("%s: pair %0d residual power %0.1f LSB^2 over edges %0d to %0d, bound %0d", test_name, q, power,
+               residual_words[0], residual_words[1] - 1, residual_words[2 + q]);
+      if (power > real'(residual_words[2 + q]))
+        fail($sformatf("residual power of pair %0d is %0.1f, above the bound %0d", q, power, residual_words[2 + q]));
+    end
   endtask
 
   task automatic run_case();
@@ -1168,6 +1230,8 @@ module echo_canceller_tb;
   task automatic run_case_only(input string what);
     load_case(1);
     run_case();
+    if (what == "converge")
+      check_residual();
     wait_edges(20);
   endtask
 
@@ -1309,7 +1373,7 @@ module echo_canceller_tb;
     start_traffic();
     wait_edges(600);
     reg_expect(ADDR_STATUS, STATUS_STEADY);
-    expect_counters("registers", 0);
+    expect_counters("registers");
 
     $display("registers: settings transfer and gain load");
     ring_send(ring.request(1'b1, 2'd0, ADDR_STEP, 16'h8887));
@@ -1392,7 +1456,7 @@ module echo_canceller_tb;
     wait_edges(1500);
     extra_symbol_request = 1;
     wait_edges(300);
-    expect_counters("core_reset before", 0);
+    expect_counters("core_reset before");
     reg_read(ADDR_STATUS, status_before);
     if (status_before != STATUS_STEADY)
       fail($sformatf("STATUS %04h before the reset", status_before));
@@ -1440,7 +1504,7 @@ module echo_canceller_tb;
     wait_edges(600);
     expect_gain_terms(12'h1C0, 12'h1D0, 12'h2A0, 12'h1F0);
     reg_expect(ADDR_STATUS, STATUS_STEADY);
-    expect_counters("core_reset after", 0);
+    expect_counters("core_reset after");
     reg_expect(ADDR_ADAPT_ENABLE, 16'h0007);
     take_snapshot();
     wait_edges(800);
@@ -1465,7 +1529,7 @@ module echo_canceller_tb;
     wait_edges(400);
     extra_symbol_request = 1;
     wait_edges(1200);
-    expect_counters("ring_reset before", 0);
+    expect_counters("ring_reset before");
     reg_write(ADDR_STEP, 16'h7775);
     reg_write(ADDR_STEP_FAR, 16'h0055);
     reg_write(ADDR_METER_CONTROL, 16'h0061);
@@ -1498,7 +1562,7 @@ module echo_canceller_tb;
     check_reset_values();
     ring.idle(40);
     reg_expect(ADDR_STATUS, STATUS_STEADY);
-    expect_counters("ring_reset after", 0);
+    expect_counters("ring_reset after");
 
     $display("ring_reset: coefficients kept and frozen");
     coef_read(0, 4, 0, 0, values[0]);
@@ -1535,12 +1599,12 @@ module echo_canceller_tb;
     write_symbol_taps(1);
     dac_mirror = 1;
     wait_edges(200);
-    expect_counters("cadence in step", 0);
+    expect_counters("cadence in step");
 
     $display("cadence: a symbol in phase 3");
     extra_symbol_request = 1;
     wait_edges(200);
-    expect_counters("cadence extra symbol", 0);
+    expect_counters("cadence extra symbol");
     if (expected_cadence_errors != 1)
       fail("bench: extra symbol not made");
 
@@ -1548,21 +1612,39 @@ module echo_canceller_tb;
     extra_gap_phase = 1;
     extra_gap_request = 1;
     wait_edges(200);
-    expect_counters("cadence extra gap", 0);
+    expect_counters("cadence extra gap");
+
+    $display("cadence: idle line");
+    traffic_on = 0;
+    wait_edges(200);
+    traffic_on = 1;
+    wait_edges(200);
+    expect_counters("cadence idle line");
+    if (expected_realignments != 0)
+      fail("bench: idle line gave a realignment");
+
+    // A gap in phase 3 between the phase 1 gaps starts their run again, so nothing realigns.
+    $display("cadence: a second gap in phase 1 of eight frames");
+    extra_gap_phase = 1;
+    double_gap_frames = 8;
+    wait_edges(200);
+    expect_counters("cadence second gaps");
+    if (expected_realignments != 0)
+      fail("bench: gaps in phases 1 and 3 gave a realignment");
 
     $display("cadence: cadence shifted by two cycles");
     tx_gap = (tx_gap + 2) % 4;
     wait_edges(400);
     if (expected_realignments != 1)
       fail("bench: shifted cadence gave no realignment");
-    expect_counters("cadence shifted", 1);
+    expect_counters("cadence shifted");
     wait_edges(400);
-    expect_counters("cadence shifted", 1);
+    expect_counters("cadence shifted");
 
     $display("cadence: cadence shifted by one cycle");
     tx_gap = (tx_gap + 1) % 4;
     wait_edges(400);
-    expect_counters("cadence shifted again", 1);
+    expect_counters("cadence shifted again");
   endtask
 
   // Loop-delay measurement on pair q with a window of 2^k cycles
@@ -1623,7 +1705,11 @@ module echo_canceller_tb;
     probe_error = -1;
     for (int e = window_start; e <= window_end; e++) begin
       code = signed_field(64'(log_dac_data[e & LOG_MASK]), 7 * q, 7);
+      if (e - window_start == (1 << (k - 1)))
+        lfsr = 15'd1;
       probe = lfsr[0] ? 1 : -1;
+      if (e - window_start >= (1 << (k - 1)))
+        probe = -probe;
       if (code != 62 - 1 && code != 62 + 1)
         fail($sformatf("code %0d in the probe window, %0d cycles into it", code, e - window_start));
       if (code != 62 + probe && probe_error < 0)
@@ -1647,7 +1733,8 @@ module echo_canceller_tb;
         lag = l;
       end
     end
-    gain = saturate(accumulator[lag] >>> (k - 6), 12);
+    // The DAC path is subtractive, so the peak is negative for a positive gain.
+    gain = saturate((-accumulator[lag]) >>> (k - 6), 12);
     $display("meter: pair %0d window %0d cycles, lag %0d, sum %0d, gain %0d", q, 1 << k, lag, accumulator[lag], gain);
     if (lag != loop_delay[q])
       fail($sformatf("bench: correlation peak at lag %0d, channel delay %0d", lag, loop_delay[q]));
@@ -1813,7 +1900,9 @@ module echo_canceller_tb;
     int e2;
     default_channel();
     noise_amplitude = 2;
+    // A coarse step of 14 keeps the loop stable, where the reset value of 6 saturates the coarse taps.
     add_setup(ADDR_ADAPT_ENABLE, 16'h001F);
+    add_setup(ADDR_STEP, 16'h888E);
     bring_up();
     start_traffic();
     wait_edges(1500);
@@ -1871,10 +1960,13 @@ module echo_canceller_tb;
       fail("gain term did not track");
 
     $display("adapt_control: fine step changes");
-    reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
-    reg_write(ADDR_STEP, 16'h8086);
+    // Start the tap far from its value, so that step shift 0 must move it.
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    reg_write(ADDR_STEP, 16'h808E);
     ring.idle(20);
-    coef_read(0, 6, 0, 2, f1);
+    coef_write(0, 6, 0, 2, 1500);
+    f1 = 1500;
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
     e1 = edge_next;
     wait_edges(400);
     coef_read(0, 6, 0, 2, f2);
@@ -1882,14 +1974,14 @@ module echo_canceller_tb;
     $display("adapt_control: fine step 0 moved a tap from %0d to %0d", f1, f2);
     if (f2 - f1 <= 64 && f1 - f2 <= 64)
       fail("fine tap moved too little with step shift 0");
-    // Own tap 12 and tap 4 of the next pair do not leak, so each update moves them by 1 at most.
-    reg_write(ADDR_STEP, 16'h8F86);
+    // At L' = 8 own tap 2 and tap 4 of the next pair do not leak, so each update moves them by 1 at most.
+    reg_write(ADDR_STEP, 16'h8F8E);
     ring.idle(20);
-    coef_read(0, 6, 0, 2, f1);
+    coef_read(0, 4, 0, 2, f1);
     coef_read(0, 7, 0, 4, g1);
     e1 = edge_next;
     wait_edges(400);
-    coef_read(0, 6, 0, 2, f2);
+    coef_read(0, 4, 0, 2, f2);
     coef_read(0, 7, 0, 4, g2);
     e2 = edge_next;
     $display("adapt_control: fine step 15 moved two taps from %0d to %0d and from %0d to %0d in %0d cycles",
@@ -1897,8 +1989,48 @@ module echo_canceller_tb;
     if (f2 - f1 > (e2 - e1 + 64) / 4 + 4 || f1 - f2 > (e2 - e1 + 64) / 4 + 4
         || g2 - g1 > (e2 - e1 + 64) / 4 + 4 || g1 - g2 > (e2 - e1 + 64) / 4 + 4)
       fail("fine tap moved too far with step shift 15");
-    reg_write(ADDR_STEP, 16'h8886);
+    check_leak_set(8);
+    check_leak_set(2);
+    reg_write(ADDR_LOOP_DELAY, 16'd8);
+    reg_write(ADDR_STEP, 16'h888E);
+    reg_write(ADDR_STEP_FAR, 16'h00AA);
     reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+  endtask
+
+  // Fine taps of slice A at the lags of its coarse taps leak, the others keep their value
+  task automatic check_leak_set(input int delay);
+    int first;
+    int value;
+    int macro;
+    int tap;
+    bit leaks;
+    string pair_name;
+    first = (3 * (delay + 1) + 2) >> 2;
+    $display("adapt_control: fine leak at L' = %0d from tap %0d", delay, first);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    reg_write(ADDR_LOOP_DELAY, 16'(delay));
+    reg_write(ADDR_STEP, 16'h8F8E);
+    reg_write(ADDR_STEP_FAR, 16'h002A);
+    ring.idle(20);
+    for (int i = 0; i < 20; i++)
+      coef_write(0, 4 + i / 5, 0, i % 5, 1000);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
+    wait_edges(400);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    ring.idle(20);
+    for (int i = 0; i < 20; i++) begin
+      macro = 4 + i / 5;
+      tap = i < 15 ? i : i - 15;
+      leaks = tap >= first && tap < first + (i < 15 ? 12 : 4);
+      coef_read(0, macro, 0, i % 5, value);
+      pair_name = i < 15 ? "own" : "next";
+      if (leaks && (value > 64 || value < -64))
+        fail($sformatf("fine tap %0d of the %s pair at L' = %0d reads %0d, expected to leak to near 0", tap,
+                       pair_name, delay, value));
+      if (!leaks && (value > 1300 || value < 700))
+        fail($sformatf("fine tap %0d of the %s pair at L' = %0d reads %0d, expected near 1000 with no leak", tap,
+                       pair_name, delay, value));
+    end
   endtask
 
   task automatic run_coefficients();
