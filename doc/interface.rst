@@ -141,10 +141,12 @@ Each cycle has a phase from 0 to 3, and ``sym_valid`` is low in phase 3. The blo
 phase count:
 
 - After a core reset the count is free. It aligns at the first cycle with ``sym_valid`` low
-  that follows a cycle with ``sym_valid`` high: that cycle becomes phase 3.
+  that follows a cycle with ``sym_valid`` high: the cycle after it is phase 0, and the
+  aligning cycle keeps the phase that the free count gave it.
 - A cycle is out of cadence when ``sym_valid`` is high in phase 3, or low in phases 0 to 2
   right after a cycle with ``sym_valid`` high. Each such cycle increments ``CADENCE_ERRORS``.
-  A symbol that arrives out of cadence is still taken.
+  A symbol that arrives out of cadence is still taken. The fourth gap of a realignment is
+  counted too.
 - A gap is a cycle with ``sym_valid`` low that follows a cycle with ``sym_valid`` high, so an
   idle line has no gaps. Out-of-cadence cycles and gaps are counted only once the count has
   aligned.
@@ -252,7 +254,7 @@ the last status that arrived. The reset values are those after a ring reset.
    * - 0x02
      - ``STEP``
      - RW
-     - 0x8886
+     - 0xE78E
      - Step shifts: [3:0] coarse, [7:4] truncation, [11:8] fine, [15:12] gain term
    * - 0x03
      - ``STEP_FAR``
@@ -370,7 +372,7 @@ core in the order written, and a command finishes before the next one starts.
      - Reads the tap that ``COEF_SELECT`` names into ``COEF_READ``
 
 Coefficient macros are numbered within each unit. In a slice, macros 0 to 2 hold the 24 coarse
-taps, macro 3 the 8 truncation taps and macros 4 to 9 the 30 fine taps. In the far-echo unit,
+taps, macro 3 the 8 truncation taps and macros 4 to 8 the 25 fine taps. In the far-echo unit,
 macro 2q and 2q + 1 hold taps 0 to 4 and 5 to 9 of pair q. The tap order in each word is given
 in the plan (*Coefficient words*).
 

@@ -36,7 +36,7 @@ Levels
      - ``pair_slice``
      - four times, ``u_slice_a`` to ``u_slice_d``
      - 22,000
-     - 10 x ``fakeregfile_64x64``
+     - 9 x ``fakeregfile_64x64``
    * - Far echo
      - ``far_echo``
      - once, ``u_far_echo``
@@ -139,19 +139,21 @@ modulo 4.
      - 3
      - taps 0 to 7
    * - Fine
-     - 4 to 6
-     - own pair 0 to 14, five a macro
+     - 4, 5
+     - own pair 0 to 9, five a macro
    * - Fine
-     - 7, 8, 9
+     - 6, 7, 8
      - pairs q+1, q+2, q+3, taps 0 to 4
    * - Far echo
      - 2p, 2p+1
      - pair p, taps 0 to 4 and 5 to 9
 
 ``FINE_TAPS`` (25 to 40, in steps of 5) sets the fine taps: ``FINE_TAPS`` - 15 on the own pair
-in (``FINE_TAPS`` - 15) / 5 macros, then one macro for each other pair. The design is built at
-30, which gives the ten macros of the table. Fine taps that share a lag with a coarse tap leak
-toward zero (see *Delayed LMS*).
+in (``FINE_TAPS`` - 15) / 5 macros, then one macro for each other pair. The first synthesis at 30
+gave about 45,000 cells a slice against the estimate of 22,000, so ``FINE_TAPS`` is set to 25, the
+value of its range that brings the placed total nearest the estimate of 117,000 (see the sizing
+record in ``runs/``). That gives the nine macros of the table, 36 in the slices and 48 in the
+block. Fine taps that share a lag with a coarse tap leak toward zero (see *Delayed LMS*).
 
 Partition ports
 ---------------
@@ -378,7 +380,7 @@ n + 3 - L' - j and the ADC at edge n + 3 - j, as the sample of n does.
 Fine canceller
 ~~~~~~~~~~~~~~
 
-``fine(n) = rnd6(sum f_own[i] * s_own[i] + sum f_q[i] * s_q[i])``, own i = 0 to 14, others
+``fine(n) = rnd6(sum f_own[i] * s_own[i] + sum f_q[i] * s_q[i])``, own i = 0 to 9, others
 i = 0 to 4.
 
 Output stage
@@ -468,6 +470,21 @@ A slice leaves reset at edge z, the first edge at which its internal reset is re
 four edges after the first edge at which the top samples ``core_rst_n`` high. It writes zeros to
 words 0 to 3 of every macro at edges z + 1 to z + 4. Symbols captured from edge z + 5 on are
 taken. The slice is ready from the sample at which its 42nd taken symbol enters the history.
+
+Operating limits
+~~~~~~~~~~~~~~~~
+
+Two limits of this arithmetic were found with the reference model, and you should allow for
+them when you set the block up.
+
+- A coarse tap's LSB is half an ADC LSB for each symbol level at g = 8, and dithered updates keep
+  every coarse tap moving by one or two units while coarse adaptation is on. Over 24 taps this
+  leaves a residual of about 1,100 LSB\ :sup:`2`. Train the coarse replica, then clear bit 0 of
+  ``ADAPT_ENABLE``; the fine canceller and the truncation filter then reach about 100
+  LSB\ :sup:`2` on the test channels. Coarse step shifts below about 13 are unstable at g = 8, so
+  the reset value of ``STEP`` sets the coarse step to 14.
+- The fine canceller covers own-pair lags 0 to 9 and the coarse replica lags Dl to Dl + 11. For
+  L' above 12, Dl exceeds 10 and echo at the lags between them is left to neither.
 
 Far echo
 --------

@@ -28,7 +28,7 @@ module echo_canceller (
   localparam int SETTINGS_WIDTH = 171;
   localparam int STATUS_WIDTH = 121;
   localparam logic [SETTINGS_WIDTH-1:0] SETTINGS_DEFAULTS = {12'h000, 12'h000, 4'hA, 2'd0, {4{11'd16}},
-                                                             {4{12'h200}}, {4{5'd8}}, 8'hAA, 16'h8886,
+                                                             {4{12'h200}}, {4{5'd8}}, 8'hAA, 16'hE78E,
                                                              5'h00};
 
   // Resets

@@ -1,7 +1,7 @@
 // Fine canceller
 
 module fine_canceller #(
-  parameter int FINE_TAPS = 30,
+  parameter int FINE_TAPS = 25,
   localparam int OWN_TAPS = FINE_TAPS - 15,
   localparam int OWN_MACROS = OWN_TAPS / 5,
   localparam int MACROS = OWN_MACROS + 3

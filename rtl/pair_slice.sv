@@ -1,7 +1,7 @@
 // Pair slice
 
 module pair_slice #(
-  parameter int FINE_TAPS = 30,
+  parameter int FINE_TAPS = 25,
   localparam int OWN_TAPS = FINE_TAPS - 15,
   localparam int FINE_MACROS = OWN_TAPS / 5 + 3,
   localparam int MACROS = FINE_MACROS + 4

@@ -183,7 +183,7 @@ module ring_registers (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       adapt_enable <= 5'h00;
-      step <= 16'h8886;
+      step <= 16'hE78E;
       step_far <= 8'hAA;
       loop_delay <= {4{5'd8}};
       dac_gain <= {4{12'h200}};

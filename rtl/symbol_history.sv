@@ -1,7 +1,7 @@
 // Symbol history
 
 module symbol_history #(
-  parameter int FINE_TAPS = 30
+  parameter int FINE_TAPS = 25
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
