@@ -1,0 +1,78 @@
+Runs
+====
+
+Each row is a run that reached the stage named, on the commit given. WNS and TNS are setup at the
+slow corner (SS, 0.63 V, 100 C, 5% OCV), hold is the worst hold slack at the fast corner, and area
+is the standard-cell area without fill. Placement figures use ideal clocks and estimated wires;
+final figures use extracted parasitics. A record that explains the run is linked in the last column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 10 10 8 8 8 8 8 10 12
+
+   * - Run
+     - Level
+     - Commit
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - R01
+     - all three
+     - 5559dba
+     - synthesis
+     - see record
+     -
+     -
+     -
+     -
+     - 8,443 / 6,860 / 1,422
+     - :doc:`r01-first-synthesis`
+   * - R02
+     - far_echo
+     - 225a89b
+     - final
+     - +24.5
+     - 0
+     - +16.1
+     - none
+     - 0
+     - 5,106
+     - :doc:`r02-partition-trials`
+   * - R03
+     - pair_slice
+     - 225a89b
+     - final
+     - -8.0
+     - -53
+     - +12.6
+     - none
+     - 0
+     - 7,223
+     - :doc:`r02-partition-trials`
+   * - R04
+     - echo_canceller
+     - 225a89b
+     - placement
+     - -427
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r03-top-trial`
+   * - R05
+     - bench
+     - 6034ebd
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r04-bench-against-model`
