@@ -13,7 +13,7 @@ from channel import TestChannel, run_loop  # noqa: E402
 FIRST_SYMBOL_EDGE = 64
 
 
-def settings(enable=0, steps=0x8886, step_far=0x00AA, loop_delay=8, gain=0x200, offset=16):
+def settings(enable=0, steps=0xE78E, step_far=0x00AA, loop_delay=8, gain=0x200, offset=16):
     writes = [(model.ADAPT_ENABLE, enable), (model.STEP, steps), (model.STEP_FAR, step_far)]
     for pair in range(model.PAIRS):
         writes += [(model.LOOP_DELAY + pair, loop_delay), (model.DAC_GAIN + pair, gain),
@@ -72,6 +72,11 @@ def test_register_limits():
     assert stored.far_offset(1) == 2000
     assert stored.dac_gain(0) == -512
 
+    # reset steps: coarse 14, truncation 8, fine 7, gain term 14
+    defaults = model.Settings()
+    assert defaults.registers[model.STEP] == 0xE78E
+    assert (defaults.coarse_step, defaults.truncation_step, defaults.fine_step, defaults.gain_step) == (14, 8, 7, 14)
+
 
 def test_rounding():
     assert model.round6(32) == 1
@@ -129,30 +134,30 @@ def test_leak_and_coarse_delays():
     # Dl = (3 (L' + 1) + 2) >> 2 and Dc = 4 ceil((L' + 8) / 4)
     assert [model.leak_offset(delay) for delay in (2, 6, 8, 31)] == [2, 5, 7, 24]
     assert [model.coarse_delay(delay) for delay in (2, 4, 5, 8, 31)] == [12, 12, 16, 16, 40]
-    own = [tap for tap in range(15) if model.leaking_fine_taps(8)[tap]]
-    other = [tap for tap in range(5) if model.leaking_fine_taps(8)[15 + tap]]
-    assert own == list(range(7, 15)) and other == []
-    own = [tap for tap in range(15) if model.leaking_fine_taps(2)[tap]]
-    other = [[tap for tap in range(5) if model.leaking_fine_taps(2)[15 + 5 * pair + tap]] for pair in range(3)]
-    assert own == list(range(2, 14)) and other == [[2, 3, 4]] * 3
+    own = [tap for tap in range(10) if model.leaking_fine_taps(8)[tap]]
+    other = [tap for tap in range(5) if model.leaking_fine_taps(8)[10 + tap]]
+    assert own == list(range(7, 10)) and other == []
+    own = [tap for tap in range(10) if model.leaking_fine_taps(2)[tap]]
+    other = [[tap for tap in range(5) if model.leaking_fine_taps(2)[10 + 5 * pair + tap]] for pair in range(3)]
+    assert own == list(range(2, 10)) and other == [[2, 3, 4]] * 3
     assert not model.leaking_fine_taps(31).any()
 
 
 def test_fine_update():
-    # L' = 2, so own taps 2 to 13 and other-pair taps 2 to 4 leak
+    # L' = 2, so own taps 2 to 9 and other-pair taps 2 to 4 leak
     canceller = model.EchoCanceller(settings(enable=0x04, steps=0x0600, step_far=0x40, loop_delay=2))
     history = canceller.history
-    codes = {24: 0x83, 20: 0x60, 10: 0x0B}
+    codes = {24: 0x83, 20: 0x60, 15: 0x0B}
     for sample in range(31):
         history.edge(sample, True, codes.get(sample, 0))
     pair_slice = canceller.slices[0]
-    fine = np.zeros(30, dtype=np.int64)
+    fine = np.zeros(model.FINE_TAPS, dtype=np.int64)
     fine[0] = 100
     fine[4] = 300
-    fine[13] = -200
-    fine[14] = -200
-    fine[15] = 50
-    fine[19] = -2045
+    fine[8] = -200
+    fine[9] = -200
+    fine[10] = 50
+    fine[14] = -2045
     pair_slice.read_words[30] = (1, np.zeros(24, dtype=np.int64), np.zeros(8, dtype=np.int64), fine)
     pair_slice.error[22] = -37
     pair_slice.error_valid[22] = True
@@ -166,20 +171,20 @@ def test_fine_update():
     # own tap 4, leaking: s = 1, (-37 + 3) >> 6 = -1, leak (300 + 10) >> 4 = 19
     assert new_fine[4] == 280
 
-    # own tap 13, leaking: s = 1, leak (-200 + 10) >> 4 = -12
-    assert new_fine[13] == -189
+    # own tap 8, leaking: s = 1, leak (-200 + 10) >> 4 = -12
+    assert new_fine[8] == -189
 
-    # own tap 14, no leak: s = -9, (333 + 3) >> 6 = 5
-    assert new_fine[14] == -195
+    # own tap 9, leaking: s = -9, (333 + 3) >> 6 = 5, leak -12
+    assert new_fine[9] == -183
 
     # pair B tap 0, no leak: s = -15, (555 + 3) >> 6 = 8
-    assert new_fine[15] == 58
+    assert new_fine[10] == 58
 
     # pair B tap 4, leaking: s = 13, (-481 + 3) >> 6 = -8, leak (-2045 + 10) >> 4 = -128
-    assert new_fine[19] == -1925
+    assert new_fine[14] == -1925
 
     # own taps 1 and 2, pair B tap 2: s = 1, step -1, leak 0
-    assert new_fine[1] == -1 and new_fine[2] == -1 and new_fine[17] == -1
+    assert new_fine[1] == -1 and new_fine[2] == -1 and new_fine[12] == -1
 
 
 def test_coarse_update_timing():
@@ -200,7 +205,7 @@ def test_coarse_update_timing():
 
     # sample 188 is s[12] after edge 200: own tap 0 at level 7, tap 1 at level 1
     pair_slice.read_words[200] = (0, np.full(24, 10, dtype=np.int64), np.zeros(8, dtype=np.int64),
-                                  np.zeros(30, dtype=np.int64))
+                                  np.zeros(model.FINE_TAPS, dtype=np.int64))
     pair_slice.dither.value = 0
     pair_slice.update(200)
     coarse = pair_slice.update_words[200][1]
@@ -215,7 +220,7 @@ def test_truncation_update_and_gain():
     pair_slice.gain_marks = [False] * 4
     truncation = np.zeros(8, dtype=np.int64)
     truncation[0] = 32
-    pair_slice.read_words[50] = (2, np.zeros(24, dtype=np.int64), truncation, np.zeros(30, dtype=np.int64))
+    pair_slice.read_words[50] = (2, np.zeros(24, dtype=np.int64), truncation, np.zeros(model.FINE_TAPS, dtype=np.int64))
     pair_slice.error[42] = 20
     pair_slice.error_valid[42] = True
 

@@ -167,6 +167,8 @@ module echo_canceller_tb;
   bit          extra_gap_request;
   int          double_gap_frames;
   int          extra_gap_phase;
+  int          moved_gap_frames;
+  int          home_gap;
   bit          constant_symbols;
   logic [15:0] constant_data;
   bit          impulse_request;
@@ -256,7 +258,6 @@ module echo_canceller_tb;
   endfunction
 
   function automatic int signed_field(input logic [63:0] bus, input int low, input int width);
-    /* verilator no_inline_task */
     logic [63:0] shifted;
     shifted = bus >> low;
     if (shifted[width - 1])
@@ -265,12 +266,10 @@ module echo_canceller_tb;
   endfunction
 
   function automatic int sign_extend(input int value, input int width);
-    /* verilator no_inline_task */
     return signed_field(64'(value), 0, width);
   endfunction
 
   function automatic int clamp(input longint value, input int low, input int high);
-    /* verilator no_inline_task */
     if (value < low)
       return low;
     if (value > high)
@@ -303,6 +302,8 @@ module echo_canceller_tb;
     extra_gap_request = 0;
     extra_gap_phase = 1;
     double_gap_frames = 0;
+    moved_gap_frames = 0;
+    home_gap = 3;
     constant_symbols = 0;
     constant_data = '0;
     impulse_request = 0;
@@ -579,6 +580,14 @@ module echo_canceller_tb;
       end else if (traffic_on && double_gap_frames > 0 && next_sym_valid && tx_phase == extra_gap_phase) begin
         next_sym_valid = 0;
         double_gap_frames--;
+      end
+      // return the gap home after the moved frames, with a symbol in place of the next gap
+      if (traffic_on && moved_gap_frames > 0 && !next_sym_valid && tx_phase == tx_gap) begin
+        moved_gap_frames--;
+        if (moved_gap_frames == 0) begin
+          tx_gap = home_gap;
+          extra_symbol_request = 1;
+        end
       end
       next_sym_data = 16'(random_word());
       if (next_sym_valid && impulse_request) begin
@@ -968,12 +977,10 @@ module echo_canceller_tb;
   endtask
 
   function automatic logic [15:0] coef_select(input int unit, input int macro, input int phase, input int tap);
-    /* verilator no_inline_task */
     return 16'(unit | (macro << 3) | (phase << 7) | (tap << 9));
   endfunction
 
   function automatic bit narrow_unit(input int unit, input int macro);
-    /* verilator no_inline_task */
     return unit < 4 && macro <= 3;
   endfunction
 
@@ -1261,7 +1268,7 @@ module echo_canceller_tb;
     reg_write_expect(ADDR_ADAPT_ENABLE, 16'h0000, 16'h0000);
     reg_write_expect(ADDR_STEP, 16'hFFFF, 16'hFFFF);
     reg_write_expect(ADDR_STEP, 16'h1234, 16'h1234);
-    reg_write_expect(ADDR_STEP, 16'h8886, 16'h8886);
+    reg_write_expect(ADDR_STEP, 16'hE78E, 16'hE78E);
     reg_write_expect(ADDR_STEP_FAR, 16'hFFFF, 16'h00FF);
     reg_write_expect(ADDR_STEP_FAR, 16'h005A, 16'h005A);
     reg_write_expect(ADDR_STEP_FAR, 16'h00AA, 16'h00AA);
@@ -1342,7 +1349,7 @@ module echo_canceller_tb;
       end
     end
     reg_expect(ADDR_ADAPT_ENABLE, 16'h0000);
-    reg_expect(ADDR_STEP, 16'h8886);
+    reg_expect(ADDR_STEP, 16'hE78E);
 
     $display("registers: two writes in a row");
     ring_send(ring.request(1'b1, 2'd0, ADDR_LOOP_DELAY, 16'h000A));
@@ -1376,7 +1383,7 @@ module echo_canceller_tb;
     expect_counters("registers");
 
     $display("registers: settings transfer and gain load");
-    ring_send(ring.request(1'b1, 2'd0, ADDR_STEP, 16'h8887));
+    ring_send(ring.request(1'b1, 2'd0, ADDR_STEP, 16'hE78F));
     ring_send(ring.request(1'b0, 2'd0, ADDR_STATUS, 16'h0000));
     ring_receive(response);
     ring_receive(response_status);
@@ -1384,7 +1391,7 @@ module echo_canceller_tb;
       fail($sformatf("STATUS %04h right after a write shows no settings transfer pending", response_status[15:0]));
     ring.idle(30);
     reg_expect(ADDR_STATUS, STATUS_STEADY);
-    reg_write(ADDR_STEP, 16'h8886);
+    reg_write(ADDR_STEP, 16'hE78E);
     reg_write(ADDR_DAC_GAIN + 8'd1, 16'h0155);
     ring_send(ring.request(1'b1, 2'd0, ADDR_DAC_GAIN + 8'd3, 16'h0123));
     ring_send(ring.request(1'b1, 2'd0, ADDR_DAC_GAIN + 8'd3, 16'h0321));
@@ -1424,7 +1431,7 @@ module echo_canceller_tb;
 
   task automatic check_reset_values();
     reg_expect(ADDR_ADAPT_ENABLE, 16'h0000);
-    reg_expect(ADDR_STEP, 16'h8886);
+    reg_expect(ADDR_STEP, 16'hE78E);
     reg_expect(ADDR_STEP_FAR, 16'h00AA);
     for (int q = 0; q < 4; q++) begin
       reg_expect(ADDR_LOOP_DELAY + 8'(q), 16'h0008);
@@ -1556,7 +1563,7 @@ module echo_canceller_tb;
       fail($sformatf("%0d words dropped after the ring reset ended", ring.words_dropped));
     for (int i = ring.words_dropped; i < 6; i++) begin
       ring_receive(response);
-      if (response[24] || response[15:0] != 16'h8886)
+      if (response[24] || response[15:0] != 16'hE78E)
         fail($sformatf("read after the ring reset answered %08h", response));
     end
     check_reset_values();
@@ -1632,6 +1639,18 @@ module echo_canceller_tb;
     if (expected_realignments != 0)
       fail("bench: gaps in phases 1 and 3 gave a realignment");
 
+    // Three gaps in phase 1 and then a symbol where the fourth would be: no realignment.
+    $display("cadence: three gaps in phase 1, then a symbol in their place");
+    home_gap = tx_gap;
+    tx_gap = (tx_gap + 2) % 4;
+    moved_gap_frames = 3;
+    wait_edges(200);
+    if (moved_gap_frames != 0 || tx_gap != home_gap)
+      fail("bench: moved gaps not made");
+    if (expected_realignments != 0)
+      fail("bench: three moved gaps gave a realignment");
+    expect_counters("cadence three moved gaps");
+
     $display("cadence: cadence shifted by two cycles");
     tx_gap = (tx_gap + 2) % 4;
     wait_edges(400);
@@ -1647,8 +1666,8 @@ module echo_canceller_tb;
     expect_counters("cadence shifted again");
   endtask
 
-  // Loop-delay measurement on pair q with a window of 2^k cycles
-  task automatic measure(input int q, input int k, input bit restart, output int lag, output int gain);
+  // Loop-delay measurement on pair q with a window of 2^k cycles, from a steady DAC code
+  task automatic measure(input int q, input int k, input bit restart, input int steady, output int lag, output int gain);
     int first;
     int last;
     int window_end;
@@ -1658,11 +1677,13 @@ module echo_canceller_tb;
     int head;
     int probe;
     int probe_error;
+    int limited;
     logic [14:0] lfsr;
     longint accumulator [32];
     longint best;
     logic [15:0] value;
     first = edge_next;
+    limited = clamp(steady, -63, 62);
     reg_write_expect(ADDR_METER_CONTROL, 16'((k << 4) | q), 16'((k << 4) | q));
     dac_mirror_mask = 4'hF & ~(1 << q);
     command(COMMAND_START_METER);
@@ -1684,20 +1705,21 @@ module echo_canceller_tb;
 
     // find the last probe window from the end
     window_end = last;
-    while (window_end > first && signed_field(64'(log_dac_data[window_end & LOG_MASK]), 7 * q, 7) == 63)
+    while (window_end > first && signed_field(64'(log_dac_data[window_end & LOG_MASK]), 7 * q, 7) == steady)
       window_end--;
     tail = 0;
-    while (window_end > first && signed_field(64'(log_dac_data[window_end & LOG_MASK]), 7 * q, 7) == 62) begin
+    while (steady != limited && window_end > first
+           && signed_field(64'(log_dac_data[window_end & LOG_MASK]), 7 * q, 7) == limited) begin
       window_end--;
       tail++;
     end
     window_start = window_end - (1 << k) + 1;
-    if (tail < 4 || tail > 16)
+    if (steady != limited && (tail < 4 || tail > 16))
       fail($sformatf("code limit held %0d cycles after the probe window", tail));
     head = 0;
-    for (int e = window_start - 1; e > first && signed_field(64'(log_dac_data[e & LOG_MASK]), 7 * q, 7) == 62; e--)
+    for (int e = window_start - 1; e > first && signed_field(64'(log_dac_data[e & LOG_MASK]), 7 * q, 7) == limited; e--)
       head++;
-    if (!restart && (head < 4 || head > 16))
+    if (steady != limited && !restart && (head < 4 || head > 16))
       fail($sformatf("code limit held %0d cycles before the probe window", head));
 
     // probe sequence against the LFSR, judged after the result so that both are reported
@@ -1710,9 +1732,9 @@ module echo_canceller_tb;
       probe = lfsr[0] ? 1 : -1;
       if (e - window_start >= (1 << (k - 1)))
         probe = -probe;
-      if (code != 62 - 1 && code != 62 + 1)
+      if (code != limited - 1 && code != limited + 1)
         fail($sformatf("code %0d in the probe window, %0d cycles into it", code, e - window_start));
-      if (code != 62 + probe && probe_error < 0)
+      if (code != limited + probe && probe_error < 0)
         probe_error = e - window_start;
       lfsr = {lfsr[13:0], lfsr[14] ^ lfsr[13]};
     end
@@ -1721,7 +1743,7 @@ module echo_canceller_tb;
     for (int l = 0; l < 32; l++) begin
       accumulator[l] = 0;
       for (int e = window_start; e <= window_end; e++) begin
-        probe = signed_field(64'(log_dac_data[e & LOG_MASK]), 7 * q, 7) - 62;
+        probe = signed_field(64'(log_dac_data[e & LOG_MASK]), 7 * q, 7) - limited;
         accumulator[l] += longint'(probe) * signed_field(64'(log_adc_data[(e + l) & LOG_MASK]), 10 * q, 10);
       end
     end
@@ -1753,12 +1775,17 @@ module echo_canceller_tb;
     clear_channel();
     for (int p = 0; p < 4; p++) begin
       echo_tap[0][0][p][0] = 2116;
-      echo_tap[2][2][p][0] = 1984;
+      echo_tap[2][2][p][0] = -1984;
     end
     dac_tap[0][0] = 512;
     loop_delay[0] = 13;
     dac_tap[2][0] = 480;
     loop_delay[2] = 21;
+    // pairs B and D idle at codes 0 and 2 with gains past the 12-bit range of METER_GAIN
+    dac_tap[1][0] = 2600;
+    loop_delay[1] = 5;
+    dac_tap[3][0] = -2600;
+    loop_delay[3] = 30;
     noise_amplitude = 1;
     constant_symbols = 1;
     constant_data = 16'h7777;
@@ -1766,16 +1793,18 @@ module echo_canceller_tb;
     start_traffic();
     for (int p = 0; p < 4; p++) begin
       coef_write(0, 0, p, 0, 127);
-      coef_write(2, 0, p, 0, 127);
+      coef_write(2, 0, p, 0, -128);
+      coef_write(3, 0, p, 0, 2);
     end
-    coef_expect(2, 0, 3, 0, 127);
+    coef_expect(3, 0, 3, 0, 2);
     dac_mirror = 1;
     wait_edges(100);
-    if (signed_field(64'(dac_data), 0, 7) != 63 || signed_field(64'(dac_data), 14, 7) != 63)
-      fail("DAC code not at full scale before the measurement");
+    if (signed_field(64'(dac_data), 0, 7) != 63 || signed_field(64'(dac_data), 14, 7) != -64)
+      fail("DAC codes of pairs A and C not at full scale before the measurement");
 
+    // A window of 2^11 cycles takes the correlation peak past 13 bits.
     $display("meter: measurement on pair A");
-    measure(0, 10, 0, lag, gain);
+    measure(0, 11, 0, 63, lag, gain);
     expect_status(16'h3000, 16'h2000, "meter result valid");
     command(COMMAND_LOAD_METER);
     wait_command_idle();
@@ -1785,8 +1814,16 @@ module echo_canceller_tb;
     reg_expect(ADDR_GAIN_TERM, 16'(gain & 12'hFFF));
     reg_expect(ADDR_LOOP_DELAY + 8'd2, 16'd8);
 
-    $display("meter: restarted measurement on pair C");
-    measure(2, 8, 1, lag_c, gain_c);
+    $display("meter: restarted measurement on pair C at negative full scale");
+    measure(2, 8, 1, -64, lag_c, gain_c);
+
+    $display("meter: gains beyond the range on pairs B and D");
+    measure(1, 6, 0, 0, lag_c, gain_c);
+    if (gain_c != 2047)
+      fail($sformatf("METER_GAIN of pair B %0d, expected the limit 2047", gain_c));
+    measure(3, 6, 0, 2, lag_c, gain_c);
+    if (gain_c != -2048)
+      fail($sformatf("METER_GAIN of pair D %0d, expected the limit -2048", gain_c));
 
     $display("meter: loaded result through a core reset");
     dac_mirror = 0;
@@ -1900,7 +1937,6 @@ module echo_canceller_tb;
     int e2;
     default_channel();
     noise_amplitude = 2;
-    // A coarse step of 14 keeps the loop stable, where the reset value of 6 saturates the coarse taps.
     add_setup(ADDR_ADAPT_ENABLE, 16'h001F);
     add_setup(ADDR_STEP, 16'h888E);
     bring_up();
@@ -1964,12 +2000,12 @@ module echo_canceller_tb;
     reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
     reg_write(ADDR_STEP, 16'h808E);
     ring.idle(20);
-    coef_write(0, 6, 0, 2, 1500);
+    coef_write(0, 5, 0, 2, 1500);
     f1 = 1500;
     reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
     e1 = edge_next;
     wait_edges(400);
-    coef_read(0, 6, 0, 2, f2);
+    coef_read(0, 5, 0, 2, f2);
     e2 = edge_next;
     $display("adapt_control: fine step 0 moved a tap from %0d to %0d", f1, f2);
     if (f2 - f1 <= 64 && f1 - f2 <= 64)
@@ -1978,11 +2014,11 @@ module echo_canceller_tb;
     reg_write(ADDR_STEP, 16'h8F8E);
     ring.idle(20);
     coef_read(0, 4, 0, 2, f1);
-    coef_read(0, 7, 0, 4, g1);
+    coef_read(0, 6, 0, 4, g1);
     e1 = edge_next;
     wait_edges(400);
     coef_read(0, 4, 0, 2, f2);
-    coef_read(0, 7, 0, 4, g2);
+    coef_read(0, 6, 0, 4, g2);
     e2 = edge_next;
     $display("adapt_control: fine step 15 moved two taps from %0d to %0d and from %0d to %0d in %0d cycles",
              f1, f2, g1, g2, e2 - e1);
@@ -2012,18 +2048,18 @@ module echo_canceller_tb;
     reg_write(ADDR_STEP, 16'h8F8E);
     reg_write(ADDR_STEP_FAR, 16'h002A);
     ring.idle(20);
-    for (int i = 0; i < 20; i++)
+    for (int i = 0; i < 15; i++)
       coef_write(0, 4 + i / 5, 0, i % 5, 1000);
     reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
     wait_edges(400);
     reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
     ring.idle(20);
-    for (int i = 0; i < 20; i++) begin
+    for (int i = 0; i < 15; i++) begin
       macro = 4 + i / 5;
-      tap = i < 15 ? i : i - 15;
-      leaks = tap >= first && tap < first + (i < 15 ? 12 : 4);
+      tap = i < 10 ? i : i - 10;
+      leaks = tap >= first && tap < first + (i < 10 ? 12 : 4);
       coef_read(0, macro, 0, i % 5, value);
-      pair_name = i < 15 ? "own" : "next";
+      pair_name = i < 10 ? "own" : "next";
       if (leaks && (value > 64 || value < -64))
         fail($sformatf("fine tap %0d of the %s pair at L' = %0d reads %0d, expected to leak to near 0", tap,
                        pair_name, delay, value));
@@ -2033,8 +2069,90 @@ module echo_canceller_tb;
     end
   endtask
 
+  // With the channel matched by the taps every error is 0, so no update may move a tap.
+  task automatic check_zero_error();
+    int value;
+    $display("coefficients: taps at their limits stay put with a zero error");
+    clear_channel();
+    noise_amplitude = 0;
+    far_offset[3] = 19;
+    far_tap[3][1][5] = 2046;
+    for (int q = 0; q < 4; q++)
+      reg_write(ADDR_DAC_GAIN + 8'(q), 16'h0000);
+    coef_write(3, 4, 0, 0, 0);
+    coef_write(2, 8, 3, 4, 0);
+    coef_write(4, 7, 1, 0, 2046);
+    for (int i = 0; i < 24; i++)
+      coef_write(0, i / 8, 0, i % 8, 126);
+    wait_edges(100);
+    reg_write(ADDR_STEP, 16'h0000);
+    reg_write(ADDR_STEP_FAR, 16'h00F0);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h001F);
+    wait_edges(400);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    ring.idle(20);
+    for (int i = 0; i < 24; i++)
+      coef_expect(0, i / 8, 0, i % 8, 126);
+    // The words in flight when adaptation stopped were written back unchanged.
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < 4; p++)
+        if (q != 0 || p != 0)
+          coef_expect(q, 0, p, 0, 16 + 8 * p - 4 * q);
+    coef_expect(4, 7, 1, 0, 2046);
+    coef_expect(1, 4, 1, 0, 0);
+    coef_expect(3, 3, 2, 0, 0);
+    coef_write(4, 7, 1, 0, 0);
+    far_tap[3][1][5] = 0;
+  endtask
+
+  // Leak at shift 9 and L' = 2 of own tap 9 and tap 3 of pair q+2: each update takes 1/512 of the tap on average
+  task automatic check_leak_rate();
+    int first_edge;
+    int updates;
+    int value;
+    int macro;
+    int tap;
+    real low;
+    real high;
+    $display("coefficients: fine leak rate at leak shift 9");
+    for (int q = 0; q < 4; q++) begin
+      reg_write(ADDR_LOOP_DELAY + 8'(q), 16'd2);
+      coef_write(q, 5, 1, 4, 2000);
+      coef_write(q, 7, 1, 3, 2000);
+    end
+    reg_write(ADDR_STEP, 16'h0F00);
+    reg_write(ADDR_STEP_FAR, 16'h0090);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
+    first_edge = edge_next;
+    wait_edges(400);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    updates = (edge_next - first_edge) / 4;
+    ring.idle(20);
+    low = 2000.0;
+    high = 2000.0;
+    for (int n = 0; n < updates + 8; n++)
+      low = low * (1.0 - 1.0 / 512.0);
+    for (int n = 0; n < updates - 8; n++)
+      high = high * (1.0 - 1.0 / 512.0);
+    for (int i = 0; i < 8; i++) begin
+      macro = i < 4 ? 5 : 7;
+      tap = i < 4 ? 4 : 3;
+      coef_read(i % 4, macro, 1, tap, value);
+      $display("coefficients: slice %0d macro %0d tap %0d leaked from 2000 to %0d in about %0d updates, expected %0.0f to %0.0f",
+               i % 4, macro, tap, value, updates, low - 40.0, high + 40.0);
+      if (real'(value) < low - 40.0 || real'(value) > high + 40.0)
+        fail($sformatf("fine tap %0d of macro %0d of slice %0d leaked to %0d, expected %0.0f to %0.0f", tap, macro, i % 4,
+                       value, low - 40.0, high + 40.0));
+      coef_write(i % 4, macro, 1, tap, 0);
+    end
+    for (int q = 0; q < 4; q++)
+      reg_write(ADDR_LOOP_DELAY + 8'(q), 16'd8);
+  endtask
+
   task automatic run_coefficients();
     int value;
+    logic [15:0] earlier;
+    logic [15:0] now;
     default_channel();
     noise_amplitude = 2;
     add_setup(ADDR_DAC_GAIN + 8'd1, 16'h07FF);
@@ -2063,9 +2181,9 @@ module echo_canceller_tb;
     coef_expect(1, 0, 1, 3, 0);
     coef_write(1, 3, 2, 7, -100);
     coef_expect(1, 3, 2, 7, -100);
-    coef_write(2, 9, 3, 4, -2048);
-    coef_expect(2, 9, 3, 4, -2048);
-    coef_expect(2, 9, 3, 3, 0);
+    coef_write(2, 8, 3, 4, -2048);
+    coef_expect(2, 8, 3, 4, -2048);
+    coef_expect(2, 8, 3, 3, 0);
     coef_write(3, 4, 0, 0, 2047);
     coef_expect(3, 4, 0, 0, 2047);
     coef_write(4, 7, 0, 4, 2047);
@@ -2075,11 +2193,39 @@ module echo_canceller_tb;
     coef_expect(4, 1, 2, 0, 0);
     coef_write(0, 2, 3, 7, 12'hF80);
     coef_expect(0, 2, 3, 7, -128);
+    for (int m = 4; m < 9; m++) begin
+      coef_write(0, m, 2, 4, -1366);
+      coef_expect(0, m, 2, 4, -1366);
+      coef_write(0, m, 2, 4, 1365);
+      coef_expect(0, m, 2, 4, 1365);
+      coef_write(0, m, 2, 4, 0);
+    end
     coef_write(0, 2, 3, 7, 0);
     coef_write(0, 0, 1, 3, 0);
     coef_write(1, 3, 2, 7, 0);
     coef_write(4, 7, 0, 4, 0);
     coef_write(4, 0, 2, 0, 0);
+
+    $display("coefficients: commands to the unused unit numbers 5 to 7 and macro numbers");
+    reg_read(ADDR_COEF_READ, earlier);
+    coef_write(5, 0, 1, 3, 16'h5A);
+    coef_write(6, 3, 1, 3, 16'h5A);
+    coef_write(1, 9, 1, 3, 16'h5A);
+    coef_write(2, 15, 1, 3, 16'h5A);
+    coef_write(4, 8, 1, 3, 16'h5A);
+    reg_read(ADDR_COEF_READ, now);
+    if (now[15] != earlier[15])
+      fail("COEF_READ toggled after a write command");
+    coef_expect(0, 0, 1, 3, 0);
+    coef_expect(1, 0, 1, 3, 0);
+    coef_expect(2, 3, 1, 3, 0);
+    coef_expect(4, 0, 1, 3, 0);
+    coef_expect(2, 0, 1, 3, 0);
+    coef_read(7, 4, 2, 1, value);
+    coef_read(1, 12, 2, 1, value);
+    coef_read(4, 9, 2, 1, value);
+    coef_expect(1, 0, 2, 1, 0);
+    coef_expect(4, 0, 2, 1, 0);
 
     $display("coefficients: coarse taps on the DAC code");
     for (int q = 0; q < 4; q++) begin
@@ -2094,6 +2240,11 @@ module echo_canceller_tb;
     dac_mirror = 1;
     wait_edges(600);
     dac_mirror = 0;
+
+    check_zero_error();
+    check_leak_rate();
+    default_channel();
+    noise_amplitude = 2;
 
     $display("coefficients: write against an update in flight");
     reg_write(ADDR_STEP, 16'h8C86);
