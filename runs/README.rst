@@ -76,3 +76,14 @@ final figures use extracted parasitics. A record that explains the run is linked
      -
      -
      - :doc:`r04-bench-against-model`
+   * - R06
+     - all three
+     - 2d62bfd
+     - function checks
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r05-function-checks`
