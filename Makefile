@@ -27,7 +27,7 @@ flow_files = $(sort $(call shared_scripts,$(1)) flow/common/$(2).tcl \
   $(wildcard $(foreach script,$(stage_scripts_$(2)),flow/common/$(script) flow/$(1)/$(script))) \
   $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl))
 constraint_files = $(BUILD)/$(1)/synth.sdc $(wildcard constraints/$(1).sdc constraints/$(1).func.sdc) /opt/signoff/sdc.tcl
-partition_views = $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/views/$(partition),.lef _slow.lib _fast.lib))
+partition_views = $(foreach partition,$(PARTITIONS),$(addprefix $(BUILD)/$(partition)/views/$(partition),.lef _slow.lib _fast.lib _typical.lib))
 level_views = $(if $(filter $(1),$(TOP_LEVEL)),$(partition_views))
 view_targets = $(if $(filter $(1),$(TOP_LEVEL)),$(PARTITIONS:%=views-%))
 block_gds = $(if $(filter $(1),$(TOP_LEVEL)),$(foreach partition,$(PARTITIONS),$(BUILD)/$(partition)/final.gds))
@@ -81,6 +81,7 @@ $(PARTITIONS:%=views-%): views-%: $$(view_stage_$$(VIEW_SOURCE))-$$*
 	$(call stage,$*,abstract,abstract,$(BUILD)/$*/$(VIEW_SOURCE).odb,$(BUILD)/$*/views/$*.lef,VIEW_SOURCE=$(VIEW_SOURCE))
 	$(call stage,$*,timing_view_slow,timing_view,$(BUILD)/$*/$(VIEW_SOURCE).odb $(BUILD)/$*/views.sdc,$(BUILD)/$*/views/$*_slow.lib,CORNER=slow VIEW_SDC=$(BUILD)/$*/views.sdc VIEW_SOURCE=$(VIEW_SOURCE))
 	$(call stage,$*,timing_view_fast,timing_view,$(BUILD)/$*/$(VIEW_SOURCE).odb $(BUILD)/$*/views.sdc,$(BUILD)/$*/views/$*_fast.lib,CORNER=fast VIEW_SDC=$(BUILD)/$*/views.sdc VIEW_SOURCE=$(VIEW_SOURCE))
+	$(call stage,$*,timing_view_typical,timing_view,$(BUILD)/$*/$(VIEW_SOURCE).odb $(BUILD)/$*/views.sdc,$(BUILD)/$*/views/$*_typical.lib,CORNER=typical VIEW_SDC=$(BUILD)/$*/views.sdc VIEW_SOURCE=$(VIEW_SOURCE))
 
 # Layout picture of the latest stage
 $(ALL_LEVELS:%=picture-%): picture-%:
@@ -91,10 +92,25 @@ $(ALL_LEVELS:%=picture-%): picture-%:
 	  $(foreach master,fakeregfile_64x64 fakeram7_256x32,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
 	  $(if $(filter $*,$(TOP_LEVEL)),$(foreach partition,$(PARTITIONS),--lef $(BUILD)/$(partition)/views/$(partition).lef))
 
-.PHONY: help layout $(foreach stage,floorplan place cts route gds picture,$(ALL_LEVELS:%=$(stage)-%)) \
+.PHONY: help layout signoff $(foreach stage,floorplan place cts route gds picture signoff,$(ALL_LEVELS:%=$(stage)-%)) \
   $(PARTITIONS:%=views-%)
 layout: $(ALL_LEVELS:%=gds-%)
 
+# Sign-off of one level on its built layout
+$(ALL_LEVELS:%=signoff-%): signoff-%:
+	signoff run -j $(THREADS) signoff/$*.toml
+
+# Every level from synthesis to GDS, the partitions and their views ahead of the top, whose
+# synthesis reads those views. Sign-off then runs one level at a time, since a run can take
+# 20 GB or more, and every level is run before a failure is reported.
+signoff:
+	$(MAKE) --no-print-directory $(PARTITIONS:%=views-%)
+	$(MAKE) --no-print-directory gds-$(TOP_LEVEL)
+	@status=0; for level in $(ALL_LEVELS); do \
+	  echo "signoff: $$level"; \
+	  $(MAKE) --no-print-directory -j1 signoff-$$level || status=1; \
+	done; exit $$status
+
 help:
-	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL gds-LEVEL views-LEVEL picture-LEVEL layout"
+	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL gds-LEVEL views-LEVEL picture-LEVEL signoff-LEVEL layout signoff"
 	@echo "levels: $(ALL_LEVELS)"

@@ -76,8 +76,20 @@ set_max_delay -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # Asynchronous resets
-set reset_ports [get_ports {core_rst_n ring_rst_n}]
-# Both resets are asserted asynchronously and reach only the clear pins of the reset synchronizers,
-# which release them on their own clock. Bound that path to one core period and drop its hold check.
-set_max_delay -ignore_clock_latency -from $reset_ports $crossing_delay
-set_false_path -hold -from $reset_ports
+# Their input delays count from the clock edge, not from the registers' mean arrival, since
+# -ignore_clock_latency on the bounds below does not take that arrival out again.
+set core_reset [get_ports core_rst_n]
+set_input_delay -clock core_clk -max $reset_input $core_reset
+set_input_delay -clock core_clk -min 0 $core_reset
+set ring_reset [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -max $ring_input $ring_reset
+set_input_delay -clock ring_clk -min 0 $ring_reset
+# Each reset is asserted asynchronously and reaches only the clear pins of two-flop reset
+# synchronizers (the core reset also that of its copy in the ring domain), which release it
+# on their own clock. Bound the path, input delay included, to one core period, and drop
+# its hold check, which has no meaning for an asynchronous assertion.
+set_max_delay -ignore_clock_latency -from $core_reset $core_period
+set_false_path -hold -from $core_reset
+# The ring reset, bounded alike to one ring period.
+set_max_delay -ignore_clock_latency -from $ring_reset $ring_period
+set_false_path -hold -from $ring_reset

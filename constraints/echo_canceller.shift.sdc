@@ -12,6 +12,7 @@ set ring_input 4000
 set ring_output 4000
 set test_input 4000
 set test_output 4000
+set reset_input 4000
 
 # Test enables
 # Every scan flop shifts.

@@ -136,6 +136,22 @@ def pin_edge_x(inst, block):
     return box[2], 1
 
 
+def channel_in_front(inst, edge, facing, boxes, block):
+    """Clear width before a macro's pin edge, up to the next macro beside it or the core's edge."""
+    box = boxes[inst.getName()]
+    core = block.getCoreArea()
+    limit = microns(core.xMin() if facing < 0 else core.xMax(), block)
+    clear = (limit - edge) * facing
+    for name, other in boxes.items():
+        if name == inst.getName() or min(box[3], other[3]) <= max(box[1], other[1]):
+            continue
+        near = other[2] if facing < 0 else other[0]
+        gap = (near - edge) * facing
+        if gap >= 0:
+            clear = min(clear, gap)
+    return clear
+
+
 def check_macros(block, target, report):
     core = block.getCoreArea()
     core_box = tuple(microns(value, block) for value in (core.xMin(), core.yMin(), core.xMax(), core.yMax()))
@@ -159,6 +175,7 @@ def check_macros(block, target, report):
     # Memories face a partner across a channel with their pin edges
     low, high = target.get("channel_um", (0, 0))
     memories = [inst for inst in macros if inst.getMaster().getName().startswith("fake")]
+    lone = []
     for inst in memories:
         edge, facing = pin_edge_x(inst, block)
         box = boxes[inst.getName()]
@@ -173,6 +190,16 @@ def check_macros(block, target, report):
             if other_facing == -facing and vertical > 0 and gap > 0:
                 partners.append(gap)
         gap = min(partners) if partners else None
+        clear = channel_in_front(inst, edge, facing, boxes, block)
+        if gap is not None and gap > clear + 1e-6:
+            gap = None
+        if gap is None and len(memories) % 2 == 1 and not lone:
+            # With an odd count one memory stands alone, before a clear channel of its own
+            lone.append(inst.getName())
+            report.check(clear >= low,
+                         f"macro {inst.getName()} stands alone before a clear channel of "
+                         f"{clear:.2f} um (at least {low} um)")
+            continue
         report.check(gap is not None and low <= gap <= high,
                      f"macro {inst.getName()} faces a partner across a channel of "
                      f"{'no' if gap is None else f'{gap:.2f} um'} ({low} to {high} um)")

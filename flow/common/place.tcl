@@ -24,6 +24,9 @@ foreach tie_pin [lsort -unique $tie_pins] {
   repair_tie_fanout -separation 0.3 [lindex [get_lib_pins */$tie_pin] 0]
 }
 
+# Buffer every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Place again by timing, with the chains in
 global_placement -timing_driven -routability_driven -density $placement_density \
   -random_seed $::env(SEED)

@@ -46,6 +46,32 @@ if {$supply_style eq "partition"} {
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
     -halo {0 0 0 0}
   add_pdn_connect -grid partitions -layers {M5 M6}
+
+  # Keep the M5 and M6 straps clear of the partitions' north and south edges, where the
+  # router reaches their M5 pins from M6. Straps there shorted the pin vias. Obstructions
+  # in a band along each edge cut the straps, and are removed once the grid is built.
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clearance [expr {round(1.5 * $dbu)}]
+  set bands {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach edge [list [$box yMin] [$box yMax]] {
+      foreach layer {M5 M6} {
+        lappend bands [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+          [$box xMin] [expr {$edge - $clearance}] [$box xMax] [expr {$edge + $clearance}]]
+      }
+    }
+  }
 }
 
 pdngen
+
+if {$supply_style ne "partition"} {
+  foreach band $bands {
+    odb::dbObstruction_destroy $band
+  }
+}

@@ -53,7 +53,7 @@ proc standard_cell_area {} {
   return $area
 }
 
-# Pins of each edge, and every signal port on some edge
+# Pins of each edge, or of a span of it (bottom:0-50), and every signal port on some edge
 proc constrain_pin_sides {pin_sides free_ports} {
   set placed $free_ports
   foreach {edge patterns} $pin_sides {
@@ -61,7 +61,10 @@ proc constrain_pin_sides {pin_sides free_ports} {
     if {[llength $names] == 0} {
       error "no port matches $patterns"
     }
-    set_io_pin_constraint -pin_names $names -region $edge:*
+    if {![string match *:* $edge]} {
+      set edge $edge:*
+    }
+    set_io_pin_constraint -pin_names $names -region $edge
     lappend placed {*}$names
   }
   set missing {}
@@ -99,19 +102,29 @@ proc clock_root_net {net} {
   }
 }
 
-# Mirrored macro pairs in a row from x, pin edges facing a shared channel. The bottom of
-# each macro sits on a multiple of 2.16 um, where rows (0.27) and M4 tracks (0.048) meet,
-# so that its pins stay on track. Soft blockages of the given height keep the channel's
-# mouths clear for the nets that leave it, which else left hundreds of routing violations
-# there. Returns the span in y of the first and of the last pair.
-proc place_macro_pairs {pairs x row_center channel mouth} {
+# Mirrored macro pairs in a row from x, pin edges facing a shared channel, with a gap
+# between pairs. A lone macro stands east of a channel of its own, its pins facing it. The
+# bottom of each macro sits on a multiple of 2.16 um, where rows (0.27) and M4 tracks
+# (0.048) meet, so that its pins stay on track. Soft blockages of the given height keep the
+# channel's mouths clear for the nets that leave it, which else left hundreds of routing
+# violations there. Returns the span in y of the first and of the last pair.
+proc place_macro_pairs {pairs x row_center channel mouth gap} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set spans {}
   foreach pair $pairs {
+    set first_width [microns [[[$block findInst [lindex $pair 0]] getMaster] getWidth]]
+    if {[llength $pair] == 1} {
+      set orientations {R0}
+      set channel_left $x
+      set x [expr {$x + $channel}]
+    } else {
+      set orientations {MY R0}
+      set channel_left [expr {$x + $first_width}]
+    }
     set low 1e30
     set high -1e30
-    set pair_x $x
-    foreach name $pair orientation {MY R0} {
+    foreach name $pair orientation $orientations {
       set master [[$block findInst $name] getMaster]
       set width [microns [$master getWidth]]
       set height [microns [$master getHeight]]
@@ -121,22 +134,20 @@ proc place_macro_pairs {pairs x row_center channel mouth} {
       set high [expr {max($high, $y + $height)}]
       set x [expr {$x + $width + $channel}]
     }
-    set x [expr {$x - $channel}]
+    set x [expr {$x - $channel + $gap}]
     lappend spans [list $low $high]
 
     # Clear mouths
-    set dbu [$block getDbUnitsPerMicron]
-    set left [expr {$pair_x + [microns [[[$block findInst [lindex $pair 0]] getMaster] getWidth]]}]
-    set right [expr {$left + $channel}]
+    set right [expr {$channel_left + $channel}]
     foreach {bottom top} [list [expr {$low - $mouth}] $low $high [expr {$high + $mouth}]] {
-      set box [lmap value [list $left $bottom $right $top] {expr {round($value * $dbu)}}]
+      set box [lmap value [list $channel_left $bottom $right $top] {expr {round($value * $dbu)}}]
       [odb::dbBlockage_create $block {*}$box] setSoft
     }
   }
   return [list [lindex $spans 0] [lindex $spans end]]
 }
 
-# Width of a row of mirrored macro pairs with their channels
+# Width of a row of macro pairs, or lone macros, with their channels
 proc macro_pairs_width {pairs channel} {
   set block [ord::get_db_block]
   set width 0.0

@@ -150,7 +150,9 @@ foreach clock [lsort [array names flops_of]] {
         remove_unloaded $old_driver
       }
     }
-    set buffer [odb::dbInst_create $block $buffer_master ${scan_out}_buffer]
+    # Name it without brackets, which the parasitics would read as a bus index
+    set buffer_name [string map {[ _ ] ""} $scan_out]_buffer
+    set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm Y] connect $out_net
     lassign [[lindex $members end] getLocation] x y

@@ -30,7 +30,7 @@ if {[info exists ::env(CORNER)]} {
   set corner_names [list $::env(CORNER)]
 }
 define_corners {*}$corner_names
-array set kit_corner {slow SS fast FF}
+array set kit_corner {slow SS fast FF typical TT}
 
 # Where the kit has two dates of a view, take the older, which the platform lists
 foreach corner $corner_names {

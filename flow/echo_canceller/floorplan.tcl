@@ -5,6 +5,7 @@ set row_height 0.27
 
 # Partition instances and their sizes
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set slices [instances_of pair_slice]
 set far_echo [instances_of far_echo]
 if {[llength $slices] != 4 || [llength $far_echo] != 1} {
@@ -17,19 +18,26 @@ set far_master [[$block findInst $far_echo] getMaster]
 set far_width [microns [$far_master getWidth]]
 set far_height [microns [$far_master getHeight]]
 
-# Height: two slice rows with a channel between them, or the far echo partition just above
-# the keep-out, whose side is sqrt(0.12 * 2.5) = 0.548 of the height
+# The die is the smallest 2.5:1 rectangle that holds three things. The north row holds
+# slices C and D and the far echo partition with channels and edge margins: 2 x 6 + 2 x
+# 161.8 + 167.3 + 2 x 12 = 526.9 um, so 210.8 um of height. The two slice rows with edge
+# margins and the narrowest channel between them need 2 x 95.04 + 2 x 6 + 6 = 208.1 um. The
+# far echo partition sits above the keep-out, whose side is sqrt(0.12 x 2.5) = 0.548 of the
+# height, with at least a narrow channel below it: (81.5 + 6 + 6) / (1 - 0.548) = 207 um.
+# The north row sets the die, 529.2 x 211.68 um on the 2.16 um grid, and the partitions'
+# heights were chosen to fill it.
 set keep_out_ratio [expr {sqrt($keep_out_share * $aspect_ratio)}]
-set height_rows [expr {2 * $slice_height + $channel_width + 2 * $edge_margin}]
-set height_far [expr {($far_height + $keep_out_gap + $edge_margin) / (1 - $keep_out_ratio)}]
-
-# Width: two slices, the far echo partition beside slice D, channels and edge margins
-set width_row [expr {2 * $slice_width + $far_width + 2 * $channel_width + 2 * $edge_margin}]
-set die_height [expr {max($height_rows, $height_far, $width_row / $aspect_ratio)}]
+set width_north [expr {2 * $edge_margin + 2 * $slice_width + $far_width + 2 * $channel_width}]
+set height_rows [expr {2 * $slice_height + 2 * $edge_margin + $min_channel_width}]
+set height_far [expr {($far_height + $min_channel_width + $edge_margin) / (1 - $keep_out_ratio)}]
+set die_height [expr {max($width_north / $aspect_ratio, $height_rows, $height_far)}]
 set die_height [snap_up $die_height 2.16]
 set die_width [snap_up [expr {$aspect_ratio * $die_height}] 0.432]
-set keep_out [snap_up [expr {sqrt($keep_out_share * $die_width * $die_height)}] 0.432]
-puts [format "Outline: die %.3f x %.3f um, keep-out %.3f um square" $die_width $die_height $keep_out]
+
+# Keep-out of exactly 12% of the rectangle, rounded up to the database unit
+set keep_out [expr {ceil(sqrt($keep_out_share * $die_width * $die_height) * $dbu) / $dbu}]
+puts [format "Outline: die %.3f x %.3f um, keep-out %.3f um square (%.3f%%)" \
+  $die_width $die_height $keep_out [expr {100 * $keep_out * $keep_out / ($die_width * $die_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -37,8 +45,9 @@ initialize_floorplan -site asap7sc7p5t \
                 [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Partitions on a 0.432 x 2.16 um grid, where sites, rows and the M4 and M5 tracks
-# all meet, so that their pins stay on the top's tracks
+# Slices A and B in the south row, C and D above them, all in R0. Partitions stand on a
+# 0.432 x 2.16 um grid, where sites, rows and the M4 and M5 tracks all meet, so that their
+# pins stay on the top's tracks.
 set west_x [snap_up $edge_margin 0.432]
 set east_x [snap_down [expr {$west_x + $slice_width + $channel_width}] 0.432]
 set south_y [snap_up $edge_margin 2.16]
@@ -47,17 +56,29 @@ foreach slice $slices position [list [list $west_x $south_y] [list $east_x $sout
                                     [list $west_x $north_y] [list $east_x $north_y]] {
   place_macro -macro_name $slice -location $position -orientation R0 -exact
 }
-set far_x [snap_down [expr {$die_width - $edge_margin - $far_width}] 0.432]
+
+# Far echo partition east of slice D, on the north edge, above the keep-out
+set far_x [snap_down [expr {$east_x + $slice_width + $channel_width}] 0.432]
 set far_y [snap_down [expr {$die_height - $edge_margin - $far_height}] 2.16]
 place_macro -macro_name $far_echo -location [list $far_x $far_y] -orientation R0 -exact
+if {$far_x + $far_width > $die_width - $core_margin} {
+  error "the far echo partition runs past the east edge"
+}
+if {$far_y < $keep_out || $far_y - $keep_out > $channel_width} {
+  error [format "the far echo partition stands %.2f um above the keep-out" [expr {$far_y - $keep_out}]]
+}
+puts [format "Channels: %.2f um between the rows, %.2f and %.2f um in the north row, %.2f um above the keep-out" \
+  [expr {$north_y - $south_y - $slice_height}] [expr {$east_x - $west_x - $slice_width}] \
+  [expr {$far_x - $east_x - $slice_width}] [expr {$far_y - $keep_out}]]
 
-# Keep cells and wires out of the PLL's corner
+# Keep cells and wires out of the PLL's corner, on every routing layer
 set keep_out_box [list [expr {$die_width - $keep_out}] 0 $die_width $keep_out]
-set dbu [$block getDbUnitsPerMicron]
 set keep_out_dbu [lmap value $keep_out_box {expr {round($value * $dbu)}}]
 odb::dbBlockage_create $block {*}$keep_out_dbu
-foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$keep_out_dbu
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$keep_out_dbu
+  }
 }
 
 # Cut the rows short of the keep-out, by the gap kept beside it
@@ -78,7 +99,7 @@ foreach row [$block getRows] {
 exclude_io_pin_region -region bottom:[lindex $keep_out_box 0]-$die_width
 exclude_io_pin_region -region right:0-$keep_out
 
-# Clock from the PLL on the south edge beside the keep-out
+# Clock from the PLL on the south edge at the keep-out's west side
 place_pin -pin_name core_clk -layer M5 \
   -location [list [expr {[lindex $keep_out_box 0] - 2.0}] 0] -force_to_die_boundary
 

@@ -12,6 +12,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 set aspect_ratio 2.5
 set keep_out_share 0.12
 set channel_width 12.0
+set min_channel_width 6.0
 set edge_margin 6.0
 set keep_out_gap 2.16
 set core_margin 1.08

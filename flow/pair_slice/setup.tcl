@@ -10,6 +10,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 
 # Floorplan
 set target_utilization 0.52
+# The height is a slice row's share of the top's die: (211.68 - 2 x 6.48 edge margins
+# - 8.64 channel) / 2 = 95.04 um, less 1.08 um core margins, is 344 rows of 0.27 um
+set core_height 92.88
 # Channel between the pin edges of a macro pair: at 7 um the 650 nets of a pair's
 # registers could not leave it (490 tracks), at 10.8 um global routing has room
 set macro_channel_width 10.8
