@@ -7,11 +7,15 @@ CI_PLACED := pair_slice
 CI_CHECKS := lock,design,bench
 CI_CHECKS_echo_canceller := lock,design,bench,mutants
 
+# Steps side by side, each sign-off run and flow stage on its own four cores
+CI_JOBS := 3
+CI_CORES := 4
+
 # Run every step, so that one failure does not hide the others, and fail at the end
 .PHONY: ci ci-steps
 ci:
 	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan"
-	@$(MAKE) --no-print-directory -k ci-steps; status=$$?; \
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; status=$$?; \
 	  if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; exit $$status
 
 ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-floorplan
@@ -20,7 +24,7 @@ ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-fl
 .PHONY: $(CI_LEVELS:%=ci-signoff-%)
 $(CI_LEVELS:%=ci-signoff-%): ci-signoff-%:
 	@echo "ci: signoff $* --only $(or $(CI_CHECKS_$*),$(CI_CHECKS))"
-	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS))
+	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j $(CI_CORES) --out build/signoff/$*.ci
 
 # Placed netlist of the main partition against its RTL
 .PHONY: ci-eqcheck
@@ -33,9 +37,19 @@ ci-early-$(CI_PLACED): place-$(CI_PLACED)
 	@echo "ci: early signoff $(CI_PLACED) on build/$(CI_PLACED)/placed.def"
 	signoff run signoff/$(CI_PLACED).toml --early build/$(CI_PLACED)/placed.def
 
-$(filter-out ci-early-$(CI_PLACED),$(CI_LEVELS:%=ci-early-%)): ci-early-%: synth-%
-	@echo "ci: early signoff $* on build/$*/synth.v"
-	signoff run signoff/$*.toml --early build/$*/synth.v
+ci-early-far_echo: synth-far_echo
+	@echo "ci: early signoff far_echo on build/far_echo/synth.v"
+	signoff run signoff/far_echo.toml --early build/far_echo/synth.v
+
+# The top's early run reads the partitions' views, here written from their placed layouts
+.PHONY: ci-views
+ci-views: place-pair_slice place-far_echo
+	@$(MAKE) --no-print-directory views-pair_slice views-far_echo VIEW_SOURCE=placed
+
+ci-early-echo_canceller: ci-views
+	@$(MAKE) --no-print-directory synth-echo_canceller
+	@echo "ci: early signoff echo_canceller on build/echo_canceller/synth.v"
+	signoff run signoff/echo_canceller.toml --early build/echo_canceller/synth.v
 
 # Floorplan and scan targets on the placed layout
 .PHONY: ci-floorplan
