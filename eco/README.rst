@@ -1,0 +1,382 @@
+Late change: no adaptation on full-scale ADC samples
+====================================================
+
+The second revision of the pair slice takes a full-scale ADC code (-512 or +511) as an
+overload. For every sample at either code, the slice drops its coefficient and gain updates
+that use the error of that sample. The rest of the slice, the ports and the registers are the
+same as in the base revision, and the cancelled sample on ``rx_data`` is still given.
+
+The coefficient groups use errors of different samples, so each group has a clip flag of its
+own. The flag is decoded from the slice's ADC sample register into ``rx_clip``, beside
+``rx_valid``, and it follows the error through the same registers as that error's valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Error of the update
+     - Valid and clip flag
+     - Gated
+   * - Fine and truncation
+     - ``e(n-8)``
+     - ``error_valid_3``, ``error_clip_3``
+     - six fine and truncation write enables, the fine and truncation words in ``U``
+   * - Coarse
+     - ``e(n - Dc + 1 + L')``
+     - ``coarse_level_valid``, ``coarse_level_clip``
+     - three coarse write enables, the coarse words in ``U``
+   * - Gain term
+     - the truncation update
+     - ``gain_move``
+     - the gain move, which follows the truncation update and so needs no flag
+
+A gain load and a coefficient command still write their tap on a full-scale sample, since
+neither uses the error.
+
+The flag is decoded after the ADC sample register and not ahead of it, because the slice's
+``adc_data`` input delay leaves no room for the comparator. A first layout of the change with
+the flag decoded at the port missed setup by 128 ps on the path from ``adc_data[9]``. The
+patch therefore registers the flag one edge later, with ``rx_data``, which aligns it with the
+error all the same.
+
+Files
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``late_change.patch``
+     - RTL change against ``rtl/`` (``output_stage``, ``coefficient_update``, ``pair_slice``)
+   * - ``late_change_tb.sv``
+     - testbench of ``echo_canceller`` at its ports for the change
+   * - ``new_cells.py``
+     - list of the cells that the change adds, from the base and patched netlists
+   * - ``pair_slice_eco.tcl``
+     - change on the routed pair slice database
+
+The RTL in ``rtl/`` stays as it is, so that the build of the base revision is unchanged. You
+apply the patch to a copy:
+
+.. code-block:: sh
+
+   mkdir -p build/eco
+   rm -rf build/eco/rtl
+   cp -r rtl build/eco/rtl
+   patch -p1 -d build/eco < eco/late_change.patch
+
+Testbench
+---------
+
+The testbench loads known taps into slice A over the register ring, adapts on ADC samples
+pinned at one code, and reads the taps and ``GAIN_TERM_A`` back with adaptation off. It
+checks three coarse, two truncation and two fine taps in each of the four phases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ADC samples
+     - Expected
+   * - clipped high
+     - all +511
+     - no tap and no gain term moves
+   * - clipped low
+     - all -512
+     - no tap and no gain term moves
+   * - control high
+     - all +510
+     - every group moves in every phase, and the gain term moves
+   * - control low
+     - all -511
+     - every group moves in every phase, and the gain term moves
+   * - mixed
+     - +511 and -512 in phase 1, random within ±300 otherwise
+     - fine and truncation words of phase 1 and coarse words of phase 0 hold, all others move
+
+In the mixed step the coarse words that hold are those of phase (1 - L' - 1) mod 4, which is
+0 at the loop delay of 8 used here. The steps are 10 (coarse and truncation), 6 (fine) and
+4 (gain term), and each step adapts for 2,000 cycles.
+
+You build and run it against the base and the patched RTL:
+
+.. code-block:: sh
+
+   for name in base patched; do
+     copy=rtl
+     [ $name = patched ] && copy=build/eco/rtl
+     files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+       | sed "s#rtl/#$copy/#g")
+     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module late_change_tb \
+       --Mdir build/eco/tb_$name -o late_change_tb $files $copy/models/*.sv \
+       tb/ring_controller.sv eco/late_change_tb.sv > build/eco/tb_$name.log 2>&1
+     build/eco/tb_$name/late_change_tb | grep BENCH
+   done
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Outcome
+   * - base (``rtl/``)
+     - ``BENCH FAIL clipped high: coarse words of phase 0 moved``
+   * - patched (``build/eco/rtl``)
+     - ``BENCH PASS``, in 46 us of simulated time (about 1 s)
+   * - patched, in the four-state simulation of ``tools/sim.mk``
+     - ``BENCH PASS``, with the same figures
+   * - patched, with the coarse update gated by ``error_clip_3`` in place of
+       ``coarse_level_clip``
+     - ``BENCH FAIL mixed: coarse words of phase 0 moved``
+
+The last row is a deliberately misaligned copy, made by hand, which shows that the mixed step
+finds a flag taken from the wrong sample.
+
+Project testbench on the patched RTL
+------------------------------------
+
+You run the project's testbench on the patched copy with the same build as ``make bench``,
+with the RTL paths moved to the copy:
+
+.. code-block:: sh
+
+   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
+     | sed "s#rtl/#build/eco/rtl/#g")
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module echo_canceller_tb \
+     --Mdir build/eco/bench -o echo_canceller_tb $files build/eco/rtl/models/*.sv \
+     $(grep -v '^#' tb/bench.f) > build/eco/bench.log 2>&1
+   for run in workload converge core_reset ring_reset cadence fullscale far_window meter \
+       adapt_control registers coefficients adc_gaps; do
+     build/eco/bench/echo_canceller_tb +test=$run +period_ns=0.937 > build/eco/bench_$run.log 2>&1
+     printf '%-14s %s\n' $run "$(grep -v '^- ' build/eco/bench_$run.log | tail -1)"
+   done
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Base RTL
+     - Patched RTL
+     - Full-scale ADC samples in the case
+   * - ``workload``
+     - pass
+     - fail, 11 mismatches from edge 179
+     - 76
+   * - ``fullscale``
+     - pass
+     - fail, 11 mismatches from edge 139
+     - 7,916
+   * - ``adc_gaps``
+     - pass
+     - fail, 11 mismatches from edge 153
+     - 71
+   * - the other nine runs
+     - pass
+     - pass
+     - 0 or no case
+
+The three runs that change compare the block with the reference model's expected outputs,
+and the model computes the base revision, which adapts on full-scale samples. Their first
+mismatches follow the first full-scale samples of each case, so these failures are expected.
+The second revision needs the model to drop the same updates, and its cases generated again,
+before those runs can pass on it.
+
+Cells
+-----
+
+The patched pair slice was synthesized with the recipe of ``build/pair_slice/synth.v`` in
+``tools/synth.mk``, with ``SYNTH_SOURCES`` set to the files of ``build/eco/rtl`` and
+``SYNTH_RESULTS`` set to ``build/eco/synth``. The base was synthesized again in the same way
+and gave a netlist identical to ``build/pair_slice/synth.v``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`)
+     - Estimated slack (ps)
+   * - base (``build/pair_slice/synth.v``)
+     - 42,836
+     - 3,915
+     - 7,528.6
+     - +4
+   * - patched (``build/eco/synth/synth.v``)
+     - 42,573
+     - 3,921
+     - 7,525.3
+     - +4
+
+The six new registers are ``u_output_stage.rx_clip``, ``u_coefficient_update.error_clip_1``
+to ``error_clip_3``, ``scaled_error_clip`` and ``coarse_level_clip``. A new synthesis maps the
+whole slice afresh, so its cell count (263 fewer) says nothing about the change. The change
+itself is the cones of the new registers, which the layout takes as they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Function
+   * - ``SDFHx1`` flops
+     - 6
+     - the clip flags
+   * - gates from ``sample``
+     - 9
+     - decode of -512 and +511
+   * - inverters
+     - 5
+     - ``QN`` of one flag to ``D`` of the next
+   * - ``OA331``, ``AO221``
+     - 2
+     - selection of the coarse flag by ``error_delay``
+   * - decode of ``error_delay``
+     - 8
+     - from ``loop_delay``, a copy of the decode that the base already holds
+   * - ``AND2``, ``AND2``, ``INV`` and ``OR2``
+     - 4
+     - gating of the coarse, fine and truncation update conditions
+   * - Total
+     - 34
+     - within the 200 cells allowed for each slice master
+
+Change on the routed database
+-----------------------------
+
+``new_cells.py`` lists the new registers of the patched netlist and the gates of their inputs,
+back to ports and to registers that the base netlist also holds, which keep their names.
+Buffers are left out. It adds three lines for the update conditions:
+
+.. code-block:: sh
+
+   python3 eco/new_cells.py --base build/pair_slice/synth.v --patched build/eco/synth/synth.v \
+     --output build/eco/new_cells.txt
+
+``pair_slice_eco.tcl`` runs in the router like a flow stage, with the same environment
+(``LEVEL``, ``BUILD_DIR``, ``PLATFORM_DIR``, ``THREADS``, ``SEED``, ``FLOW_SDC``) and two
+settings of its own: ``ECO_START``, a copy of ``build/pair_slice/routed.odb``, and
+``ECO_CELLS``, the list. ``$PNR`` below is the router command that ``tools/pnr.mk`` sets.
+With ``BUILD_DIR=build/eco/pair_slice`` nothing is written into ``build/pair_slice``:
+
+.. code-block:: sh
+
+   mkdir -p build/eco/pair_slice
+   cp build/pair_slice/routed.odb build/eco/pair_slice/start.odb
+   export LEVEL=pair_slice BUILD_DIR=build/eco/pair_slice PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
+     THREADS=4 SEED=1 FLOW_SDC=build/pair_slice/synth.sdc
+   ECO_START=build/eco/pair_slice/start.odb ECO_CELLS=build/eco/new_cells.txt \
+     $PNR eco/pair_slice_eco.tcl > build/eco/pair_slice/eco.log
+   $PNR flow/common/finish.tcl > build/eco/pair_slice/finish.log
+
+The script does these steps:
+
+1. Reads the routed database and the constraints, and starts incremental global routing.
+2. Creates the listed cells. Registers keep their RTL names, and gates are named ``eco``
+   with their number.
+3. Connects each new flop to the clock leaf and scan enable of the register whose valid it
+   sits beside, and puts it into that register's scan chain just ahead of it.
+4. Finds each update condition from a register that feeds it alone (through buffers and
+   inverters), moves the driving gate to a new net, and gates that net with the clip flag:
+   an AND2 for the coarse and fine conditions, an inverter and an OR2 for the truncation
+   condition, which the netlist holds inverted.
+5. Places the new cells at the middle of the cells that they connect, locks every other cell,
+   legalizes, and unlocks them again.
+6. Reports hold at the new flops on placement estimates.
+7. Removes the wires of every touched net, ends incremental global routing and routes again
+   in detail, then checks antennas.
+8. Walks both scan chains from their ports and writes the new order to ``scan_chains.txt``.
+9. Writes ``routed.odb``, ``routed.def`` and ``routed.v``.
+
+The finishing stage of the flow then fills the rows, extracts the wires and times the
+result. Two runs of the script gave the same database. On the routed trial of the base
+revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Base
+     - Late change
+   * - Cells in the routed database
+     - 56,413
+     - 56,447 (34 added)
+   * - Cells moved, removed or resized
+     -
+     - 0
+   * - Cell area after fill (um\ :sup:`2`)
+     - 6,622.1
+     - 6,626.5
+   * - Nets routed again
+     -
+     - 67, with 0 detailed-route violations and 0 antenna violations
+   * - Scan chains (flops)
+     - 1,957 and 1,958
+     - 1,957 and 1,964, the base order with the new flops inserted
+   * - Setup WNS, slow corner, extracted (ps)
+     - +9.3
+     - +9.3
+   * - Hold WNS, fast corner, extracted (ps)
+     - +22.9
+     - +21.9, from ``coarse_level_clip`` into the scan input of ``coarse_level_valid``
+   * - Hold at the new flops, placement estimate (ps)
+     -
+     - +34.7 or more
+   * - Slew, capacitance and fanout violators
+     - 0
+     - 0
+
+Equivalence and sign-off
+------------------------
+
+``routed.v`` was checked against the patched RTL in ``build/eco/rtl`` with the equivalence
+job of ``tools/eqcheck.mk``, run in ``build/eco`` with the hints of the patched synthesis. The
+two are equivalent, with ``scan_en`` held at 0 and the scan outputs removed as in the base
+check. Checked against the base RTL, the same netlist is not equivalent, and the first
+difference found is the write enable of macro 3.
+
+The revision is signed off with a configuration of its own, which keeps the limits of the
+pair slice and freezes the base layout except for the new cells. Its ``[frozen]`` table
+should hold:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/pair_slice/routed.def"
+   keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
+   except = ["u_coefficient_update.*_clip*", "u_output_stage.rx_clip*", "eco*"]
+   reason = "the late change adds six flops on existing clock leaves and 28 gates"
+
+What stays frozen
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rule
+   * - Clock tree
+     - no clock cell is added, moved or resized. The new flops join three existing leaves
+       (13 to 17 sinks on the fullest, against 25 on the fullest leaf of the slice), whose
+       wires are routed again.
+   * - Macros and pins
+     - unchanged
+   * - Power grid
+     - unchanged. The new cells take their supply from the rows.
+   * - Placement
+     - every base cell keeps its place, orientation and size
+   * - Scan
+     - both chains keep their ports and their order. The six new flops join chain 1, whose
+       inversion count changes with them.
+
+Open items
+----------
+
+- The reference model and the cases of ``workload``, ``fullscale`` and ``adc_gaps`` describe
+  the base revision.
+- Eight gates of the ``error_delay`` decode are copied from the patched netlist, where the
+  base layout already has an equal decode. Reusing it would save them.
+- A make target that applies the patch, builds the test and runs the script belongs in
+  ``tools/``, and the sign-off configuration in ``signoff/``. Until then the figures above
+  come from the flow's own final report, and sign-off has not been run on the change.
+- No scan shift simulation has been run through the new order of chain 1.

@@ -1,0 +1,331 @@
+# Late change on the routed pair slice
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow common setup.tcl]
+source $flow_dir/common/procs.tcl
+source $flow_dir/$level/clock.tcl
+
+set db [ord::get_db]
+set start_db $::env(ECO_START)
+read_db $start_db
+set block [ord::get_db_block]
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+source $flow_dir/common/constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+puts "eco: read $start_db, [llength [$block getInsts]] cells"
+
+# Instance by netlist name, whose brackets the database keeps escaped
+proc find_instance {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+# Net of a list reference: new:NAME, port:NAME or reg:INSTANCE/PIN
+proc reference_net {reference} {
+  lassign [split $reference :] kind name
+  switch $kind {
+    new {
+      set net_name eco[string trim $name _]
+      set net [$::block findNet $net_name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $net_name]
+      }
+      return $net
+    }
+    port {
+      set bterm [$::block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "eco: no port $name"
+      }
+      set net [$bterm getNet]
+      # Take the input buffer's output where the port has one, to leave the port's load alone
+      set loads [$net getITerms]
+      if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+      }
+      return $net
+    }
+    reg {
+      set pin [lindex [split $name /] end]
+      set inst [find_instance [string range $name 0 end-[expr {[string length $pin] + 1}]]]
+      return [[$inst findITerm $pin] getNet]
+    }
+  }
+  error "eco: bad reference $reference"
+}
+
+proc connect_pin {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "eco: [$inst getName] has no pin $pin"
+  }
+  $iterm connect $net
+  lappend ::touched_nets $net
+}
+
+# Functional loads of a net, leaving out scan inputs and the buffers that feed only them
+proc functional_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+        && [llength [functional_loads [[$inst findITerm Y] getNet]]] == 0} {
+      continue
+    }
+    lappend loads $iterm
+  }
+  return $loads
+}
+
+# Update condition fed by a register: follow buffers and inverters from its output to the
+# first gate with more inputs, and return that gate
+proc update_gate {register} {
+  set net [[[find_instance $register] findITerm QN] getNet]
+  while 1 {
+    set loads [functional_loads $net]
+    if {[llength $loads] != 1} {
+      set names [lmap load $loads {string cat [[$load getInst] getName] / [[$load getMTerm] getName]}]
+      error "eco: $register reaches [llength $loads] loads on [$net getName] ([join $names {, }]), expected one"
+    }
+    set inst [[lindex $loads 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return $inst
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+}
+
+# Track the edits for the incremental router
+global_route -start_incremental
+
+# Read the list of new cells
+set touched_nets {}
+set new_insts {}
+set located {}
+set anchors {}
+set gates {}
+set cell_list $::env(ECO_CELLS)
+set list_file [open $cell_list]
+while {[gets $list_file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} {
+    continue
+  }
+  set fields [regexp -all -inline {\S+} $line]
+  switch [lindex $fields 0] {
+    cell {
+      lassign $fields kind name master_name anchor
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+      }
+      if {$anchor eq ""} {
+        set name eco[string trim $name _]
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      lappend new_insts $inst
+      if {$anchor ne ""} {
+        lappend anchors $inst [find_instance $anchor]
+      }
+      set list_name([lindex $fields 1]) $inst
+    }
+    pin {
+      lassign $fields kind name pin reference
+      connect_pin $list_name($name) $pin [reference_net $reference]
+    }
+    gate {
+      lappend gates [lrange $fields 1 end]
+    }
+  }
+}
+close $list_file
+puts "eco: [llength $new_insts] cells created from $cell_list"
+
+# Put each new flop on its neighbor's clock leaf, scan enable and chain, just ahead of it
+foreach {inst anchor} $anchors {
+  foreach pin {CLK SE} {
+    connect_pin $inst $pin [[$anchor findITerm $pin] getNet]
+  }
+  set anchor_si [$anchor findITerm SI]
+  set chain_net [$anchor_si getNet]
+  $anchor_si disconnect
+  connect_pin $inst SI $chain_net
+  connect_pin $anchor SI [[$inst findITerm QN] getNet]
+  lassign [$anchor getLocation] x y
+  $inst setLocation $x $y
+  lappend located $inst
+  puts "eco: [$inst getName] on [[[$anchor findITerm CLK] getNet] getName], ahead of [$anchor getName] in its chain"
+}
+
+# Gate the update conditions with their clip flags
+foreach gate $gates {
+  lassign $gate group register polarity clip
+  set driver [update_gate $register]
+  set output [$driver findITerm Y]
+  set update_net [$output getNet]
+  set clip_net [[[find_instance $clip] findITerm QN] getNet]
+  set earlier_net [odb::dbNet_create $block eco_${group}_update]
+  $output disconnect
+  $output connect $earlier_net
+  lappend touched_nets $earlier_net $update_net
+  lassign [$driver getLocation] x y
+  if {$polarity eq "true"} {
+    set inst [odb::dbInst_create $block [$db findMaster AND2x2_ASAP7_75t_R] eco_${group}_gate]
+    connect_pin $inst A $earlier_net
+    connect_pin $inst B $clip_net
+    connect_pin $inst Y $update_net
+  } else {
+    set invert [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_${group}_clip]
+    set clip_true [odb::dbNet_create $block eco_${group}_clip]
+    connect_pin $invert A $clip_net
+    connect_pin $invert Y $clip_true
+    $invert setLocation $x $y
+    lappend new_insts $invert
+    lappend located $invert
+    set inst [odb::dbInst_create $block [$db findMaster OR2x2_ASAP7_75t_R] eco_${group}_gate]
+    connect_pin $inst A $earlier_net
+    connect_pin $inst B $clip_true
+    connect_pin $inst Y $update_net
+  }
+  $inst setLocation $x $y
+  lappend new_insts $inst
+  lappend located $inst
+  puts "eco: $group update [$update_net getName] from [$driver getName] ([[$driver getMaster] getName]) gated by [$clip_net getName]"
+}
+
+# Start the other new cells at the middle of the placed cells that they reach, in passes
+# until every cell has a place, since some reach only other new cells
+set pending {}
+foreach inst $new_insts {
+  if {$inst ni $located} {
+    lappend pending $inst
+  }
+}
+while {[llength $pending] > 0} {
+  set still {}
+  set placed_now {}
+  foreach inst $pending {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst ne $inst && ($other_inst ni $new_insts || $other_inst in $located)} {
+          lassign [$other_inst getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      lappend placed_now $inst
+    } else {
+      lappend still $inst
+    }
+  }
+  if {[llength $placed_now] == 0} {
+    error "eco: [llength $still] new cells reach no placed cell"
+  }
+  lappend located {*}$placed_now
+  set pending $still
+}
+foreach inst $new_insts {
+  $inst setPlacementStatus PLACED
+}
+global_connect
+
+# Legalize the new cells alone, with every other cell locked
+set new_names [lmap inst $new_insts {$inst getName}]
+array unset status_of
+foreach inst [$block getInsts] {
+  if {[$inst getName] ni $new_names} {
+    set status_of([$inst getName]) [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[info exists status_of([$inst getName])]} {
+    $inst setPlacementStatus $status_of([$inst getName])
+  }
+}
+check_placement
+puts "eco: [llength $new_insts] new cells placed"
+
+# Report hold at the new flops, which follow each other through one inverter
+estimate_parasitics -placement
+foreach {inst anchor} $anchors {
+  report_checks -path_delay min -to [get_pins [$inst getName]/D] -format end
+}
+
+# Route the touched nets again
+foreach net [lsort -unique $touched_nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+  -or_seed $::env(SEED)
+check_antennas
+puts "eco: [llength [lsort -unique $touched_nets]] nets routed again"
+
+# Write the chains again, from each scan-in port along QN to SI through buffers and
+# inverter pairs
+proc next_stage {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return $inst
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+      set stage [next_stage [[$inst findITerm Y] getNet]]
+      if {$stage ne ""} {
+        return $stage
+      }
+    }
+  }
+  return ""
+}
+
+set chain_file [open $build_dir/scan_chains.txt w]
+puts $chain_file "# chain position instance clock scan_in scan_out (every stage inverts, QN to SI)"
+foreach chain $scan_chains {
+  lassign $chain scan_in scan_out clock
+  set stage [next_stage [[$block findBTerm $scan_in] getNet]]
+  set position 0
+  while {$stage ne ""} {
+    puts $chain_file "$scan_out $position [$stage getName] $clock $scan_in $scan_out"
+    incr position
+    set stage [next_stage [[$stage findITerm QN] getNet]]
+  }
+  puts "eco: chain $scan_in to $scan_out holds $position flops"
+}
+close $chain_file
+
+write_db $build_dir/routed.odb
+write_def $build_dir/routed.def
+write_verilog $build_dir/routed.v
