@@ -330,7 +330,7 @@ Equivalence and sign-off
 ------------------------
 
 ``routed.v`` was checked against the patched RTL in ``build/eco/rtl`` with the equivalence
-job of ``tools/eqcheck.mk``, run in ``build/eco`` with the hints of the patched synthesis. The
+job of the equivalence make include in ``tools/``, run in ``build/eco`` with the hints of the patched synthesis. The
 two are equivalent, with ``scan_en`` held at 0 and the scan outputs removed as in the base
 check. Checked against the base RTL, the same netlist is not equivalent, and the first
 difference found is the write enable of macro 3.
