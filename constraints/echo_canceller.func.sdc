@@ -38,3 +38,9 @@ if {[info exists free_test_enables] && $free_test_enables} {
 # held at 0, proves that no functional register or output depends on them. Their setup is timed
 # in the shift mode at 10 ns; their hold check stays.
 set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# Scan outputs in functional mode
+# Each scan output carries the last flop of a chain, which the RTL ties to 0 and which has a
+# meaning only while shifting, so its setup is timed in the shift mode at 10 ns; its hold
+# check stays.
+set_false_path -setup -to [get_ports {scan_out[*]}]
