@@ -182,6 +182,8 @@ def case_adc_gaps():
     case.adc_valid = np.ones(case.edges, dtype=np.int64)
     case.adc_valid[2000:2600] = 0
     case.adc_valid[301:case.edges:41] = 0
+    # The far-echo step of 15 leaves most far updates to the dither alone.
+    case.step_far = (15, STEPS_FAR[1])
     return case
 
 

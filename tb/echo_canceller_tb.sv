@@ -739,6 +739,7 @@ module echo_canceller_tb;
   localparam int OP_SEND = 9;
   localparam int OP_RECEIVE = 10;
   localparam int OP_COMMAND = 11;
+  localparam int OP_SAME_SET_READ = 12;
 
   bit          verbose;
   bit          agent_request;
@@ -779,10 +780,14 @@ module echo_canceller_tb;
     agent_request = 0;
   end
 
+  localparam int STATUS_BURST = 24;
+
   task automatic serve();
     logic [15:0] status;
     logic [15:0] earlier;
     logic [15:0] now;
+    logic [31:0] burst [3 + STATUS_BURST];
+    logic [31:0] response;
     bit done;
     int width;
     case (agent_op)
@@ -848,6 +853,42 @@ module echo_canceller_tb;
           fail($sformatf("COEF_READ %04h has bits 14:12 set", now));
         if (narrow_unit(agent_unit, agent_macro) && now[11:8] != {4{now[7]}})
           fail($sformatf("COEF_READ %04h not sign-extended from 8 bits", now));
+        agent_value = signed_field(64'(now), 0, 12);
+      end
+      OP_SAME_SET_READ: begin
+        wait_status_idle();
+        ring.read_register(ADDR_COEF_READ, earlier);
+        ring.read_register(ADDR_COEF_SELECT, status);
+
+        // Put a set in flight with another unit number, so that the new select waits and
+        // reaches the core in the same set as the command.
+        burst[0] = ring.request(1'b1, 2'd0, ADDR_COEF_SELECT, (status & 16'hFFF8) | 16'h0006);
+        burst[1] = ring.request(1'b1, 2'd0, ADDR_COEF_SELECT, coef_select(agent_unit, agent_macro, agent_phase, agent_tap));
+        burst[2] = ring.request(1'b1, 2'd0, ADDR_COMMAND, COMMAND_READ_COEF);
+        for (int i = 3; i < 3 + STATUS_BURST; i++)
+          burst[i] = ring.request(1'b0, 2'd0, ADDR_STATUS, 16'd0);
+        for (int i = 0; i < 3 + STATUS_BURST; i++)
+          ring.send(burst[i]);
+        agent_result = 16'hFFFF;
+        for (int i = 0; i < 3 + STATUS_BURST; i++) begin
+          ring.receive(response);
+          ring.check_response(burst[i], response);
+          if (i < 3 && response[24])
+            fail($sformatf("ring write %08h refused", burst[i]));
+          if (i >= 3 && !response[2] && agent_result == 16'hFFFF)
+            agent_result = 16'(i - 2);
+        end
+        if (agent_result == 16'hFFFF)
+          fail($sformatf("read command of unit %0d still pending %0d ring cycles after it was written",
+                         agent_unit, STATUS_BURST));
+
+        done = 0;
+        for (int i = 0; i < 200 && !done; i++) begin
+          ring.read_register(ADDR_COEF_READ, now);
+          done = now[15] != earlier[15];
+        end
+        if (!done)
+          fail($sformatf("COEF_READ did not toggle after a read of unit %0d macro %0d", agent_unit, agent_macro));
         agent_value = signed_field(64'(now), 0, 12);
       end
       OP_SEND:
@@ -1008,6 +1049,18 @@ module echo_canceller_tb;
     if (value != expected)
       fail($sformatf("coefficient of unit %0d macro %0d phase %0d tap %0d reads %0d, expected %0d",
                      unit, macro, phase, tap, value, expected));
+  endtask
+
+  // Read command whose select arrives with it; gives the ring cycles until the command is taken
+  task automatic same_set_read(input int unit, input int macro, input int phase, input int tap,
+                               output int value, output int cycles);
+    agent_unit = unit;
+    agent_macro = macro;
+    agent_phase = phase;
+    agent_tap = tap;
+    agent(OP_SAME_SET_READ);
+    value = agent_value;
+    cycles = int'(agent_result);
   endtask
 
   task automatic expect_counters(input string what);
@@ -1862,7 +1915,18 @@ module echo_canceller_tb;
     return log_symbols[last & LOG_MASK] - log_symbols[first & LOG_MASK];
   endfunction
 
+  // Send symbols until the slices have taken the given number since the core reset, then stop
+  task automatic symbols_after_reset(input int count);
+    traffic_on = 1;
+    while (taken_late < count)
+      wait_edges(1);
+    traffic_on = 0;
+    if (taken_late != count || taken_early != count)
+      fail($sformatf("bench: %0d or %0d symbols sent after the core reset, expected %0d", taken_early, taken_late, count));
+  endtask
+
   task automatic run_far_window();
+    int value;
     int move_sample;
     int on_sample;
     int count_after;
@@ -1924,6 +1988,45 @@ module echo_canceller_tb;
     wait_status(16'h0F00, 16'h0F00, 20, "window of pair A valid again");
     wait_edges(300);
     reg_expect(ADDR_FAR_OFFSET, 16'd16);
+
+    // Channel tap beyond the coefficient range; 2,600 / 64 LSB a level clips the ADC at the top levels.
+    $display("far_window: far-echo tap 7 of pair A driven past +2047");
+    for (int q = 0; q < 4; q++)
+      far_mode[q] = 0;
+    for (int p = 0; p < 4; p++)
+      far_tap[0][p][7] = 2600;
+    reg_write(ADDR_STEP_FAR, 16'h00A7);
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0010);
+    wait_edges(2500);
+    for (int p = 0; p < 4; p++) begin
+      coef_read(4, 1, p, 2, value);
+      $display("far_window: tap 7 of pair A in phase %0d reads %0d", p, value);
+      if (value < 2047 - 64)
+        fail($sformatf("far-echo tap 7 of pair A in phase %0d reads %0d, expected at the limit 2047", p, value));
+    end
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+
+    // A reset counts as a move, so every window at offset 16 turns valid at the 35th symbol taken
+    // after the clear. The release falls on a gap, so the first symbol taken is that of edge 9.
+    $display("far_window: core reset in mid-traffic, windows valid after 35 symbols");
+    core_reset_request = 1;
+    wait_edges(8);
+    ring.idle(4);
+    release_aligned = 1;
+    core_reset_request = 0;
+    @(posedge core_rst_n);
+    #1ps;
+    for (int q = 0; q < 4; q++)
+      far_mode[q] = 1;
+    symbols_after_reset(34);
+    ring.idle(20);
+    expect_status(16'h0FF9, 16'h0080, "34 symbols after the core reset");
+    symbols_after_reset(35);
+    ring.idle(20);
+    expect_status(16'h0FF9, 16'h0F80, "35 symbols after the core reset");
+    traffic_on = 1;
+    wait_status(16'h0FF9, 16'h0FF8, 20, "slices ready after the core reset");
+    wait_edges(300);
   endtask
 
   task automatic run_adapt_control();
@@ -2261,6 +2364,43 @@ module echo_canceller_tb;
     if (value < -1600 || value > -1400)
       fail($sformatf("tap written -1500 during adaptation reads %0d", value));
     reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    check_same_set_reads();
+  endtask
+
+  // Reads whose select changes in the same set as the command, far-echo unit against a slice
+  task automatic check_same_set_reads();
+    int macros [2][4];
+    int phases [4];
+    int taps [4];
+    int values [4];
+    int value;
+    int cycles;
+    int total [2];
+    $display("coefficients: reads with the select in the command's set");
+    macros = '{'{5, 6, 7, 8}, '{2, 3, 6, 5}};
+    phases = '{0, 1, 2, 3};
+    taps = '{1, 3, 0, 4};
+    values = '{300, -500, 700, -900};
+    ring.idle(20);
+    for (int k = 0; k < 4; k++) begin
+      coef_write(1, macros[0][k], phases[k], taps[k], values[k]);
+      coef_write(4, macros[1][k], phases[k], taps[k], values[k]);
+    end
+    total = '{0, 0};
+    for (int n = 0; n < 16; n++) begin
+      for (int u = 0; u < 2; u++) begin
+        same_set_read(u == 0 ? 1 : 4, macros[u][n % 4], phases[n % 4], taps[n % 4], value, cycles);
+        if (value != values[n % 4])
+          fail($sformatf("unit %0d macro %0d phase %0d tap %0d reads %0d with its select in the command's set, expected %0d",
+                         u == 0 ? 1 : 4, macros[u][n % 4], phases[n % 4], taps[n % 4], value, values[n % 4]));
+        total[u] += cycles;
+      end
+    end
+    // Every unit ends a command within eight core cycles, less than one ring cycle.
+    $display("coefficients: 16 reads taken after %0d ring cycles from slice B, %0d from the far-echo unit",
+             total[0], total[1]);
+    if (total[1] > total[0] + 16)
+      fail($sformatf("far-echo reads took %0d ring cycles against %0d for slice B", total[1], total[0]));
   endtask
 
   task automatic run_adc_gaps();
