@@ -575,3 +575,103 @@ Scan flops are swapped in after the floorplan and stitched by location after glo
 Each chain holds flops of one clock and ends on no synchronizer stage. Each partition has two
 chains. The top's ``scan_in`` and ``scan_out`` carry the slices' chains in bits 7:0 (slice A in
 1:0), the far-echo partition's in 9:8, the top's core chain in 10 and its ring chain in 11.
+
+Floorplan
+---------
+
+The outlines below were frozen from the placed and routed trial of every level (see the runs
+records). They are derived from the measured cell areas, since the function needs about twice
+the cells that the requirements estimated.
+
+Die
+~~~
+
+The die is 529.20 x 211.68 um, 2.5 times as wide as it is tall. A square keep-out of
+115.94 um (12.0% of the rectangle) at the south-east corner is reserved for the sample-clock PLL;
+placement and routing blockages cover it on every layer. The north row (two slices, the far-echo
+partition, two 11.88 um channels and the edge margins) sets the height, and the width follows
+from the 2.5 to 1 ratio.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Origin (um)
+     - Size (um)
+     - Orientation
+   * - ``u_slice_a``
+     - 6.05, 6.48
+     - 161.78 x 95.04
+     - R0
+   * - ``u_slice_b``
+     - 179.71, 6.48
+     - 161.78 x 95.04
+     - R0
+   * - ``u_slice_c``
+     - 6.05, 110.16
+     - 161.78 x 95.04
+     - R0
+   * - ``u_slice_d``
+     - 179.71, 110.16
+     - 161.78 x 95.04
+     - R0
+   * - ``u_far_echo``
+     - 353.38, 123.12
+     - 167.29 x 81.54
+     - R0
+   * - top logic region
+     - 341.5 to 413.3 in x, south edge
+     - about 72 x 110
+     -
+
+The channels are 11.88 um between slices A and B, between C and D and between D and the far-echo
+partition, 8.64 um between the two rows, and 7.18 um between the far-echo partition and the
+keep-out, so none is wider than 12 um. ADC and DAC pins are on the south edge west of the
+keep-out, symbols and cancelled samples on the north edge, and the ring, resets and scan on the
+west edge. ``core_clk`` enters at the keep-out's west side.
+
+Partitions
+~~~~~~~~~~
+
+Each slice's core is one slice row of the die high (92.88 um), and its width comes from its cell
+area at the utilization target. Its nine coefficient macros stand in one row across the middle,
+at y = 32.4 um, as four mirrored pairs (the west one flipped) and one single macro at the east
+end. The pins of each pair face a shared vertical channel of 10.8 um that holds the read and write
+registers. The plan's first 7 um did not route: 658 nets had to leave one channel through room for
+492 tracks. Soft placement blockages 8 um high keep logic out of each channel's mouths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pair_slice``
+     - ``far_echo``
+   * - Core area
+     - 14,826 um2
+     - 13,030 um2
+   * - Macros
+     - 9 x ``fakeregfile_64x64``, 2,107 um2
+     - 8 x ``fakeregfile_64x64``, 4 x ``fakeram7_256x32``, 3,277 um2
+   * - Standard-cell area (final, taps included, fill excluded)
+     - 6,524 um2
+     - 5,120 um2
+   * - Utilization, cells over core less macros (the plan's)
+     - 52.1%
+     - 52.7%
+   * - Utilization, cells and macros over core (the sign-off figure)
+     - 58.9%
+     - 64.5%
+
+The far-echo partition's width is set by its macro row (165.1 um): four groups of two coefficient
+macros and one history macro, each history macro mirrored against a coefficient macro of its
+pair. At its cell area alone it would be 162.4 um wide, so it ends slightly under its 53%.
+
+Power grid
+~~~~~~~~~~
+
+The partitions carry supply on M1 to M5 and present their M5 straps as supply pins. The top
+carries supply on M6 and M7 and joins the partitions' M5 straps from M6, with the straps kept
+1.5 um off the partitions' north and south edges to clear their pin vias. The chip's grid above
+the block is modelled by feed points 25 um apart along each M7 strap, with the straps of each rail
+25 um apart. The static drop is shared as 1% in each partition and 2% in the top; the slice
+measured 0.94% at 88 mW (66.5 mW of it in the macros).
