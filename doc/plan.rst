@@ -648,13 +648,13 @@ registers. The plan's first 7 um did not route: 658 nets had to leave one channe
      - ``far_echo``
    * - Core area
      - 14,826 um2
-     - 13,030 um2
+     - 13,108 um2
    * - Macros
      - 9 x ``fakeregfile_64x64``, 2,107 um2
      - 8 x ``fakeregfile_64x64``, 4 x ``fakeram7_256x32``, 3,277 um2
    * - Standard-cell area (final, taps included, fill excluded)
-     - 6,524 um2
-     - 5,120 um2
+     - 6,622 um2
+     - 5,183 um2
    * - Utilization, cells over core less macros (the plan's)
      - 52.1%
      - 52.7%
