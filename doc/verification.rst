@@ -92,19 +92,34 @@ Runs
      - A ring reset alone in mid-traffic; registers return to reset values, core traffic goes on,
        a ring access in the first ring cycle after the reset ends
    * - ``test=cadence``
-     - Symbols out of cadence, a realignment, and the counters
+     - Symbols out of cadence, a realignment, an idle line, a broken run of gaps, and the
+       counters
    * - ``test=fullscale``
      - Full-scale ADC samples and saturated DAC codes against the model
    * - ``test=far_window``
-     - Window moves to offsets 16 and 2,000, the hold and the recovery
+     - Window moves to offsets 16 and 2,000, the hold and the recovery; far tap 7 of pair A
+       driven past +2,047 so that it saturates; a core reset released on a gap, after which the
+       windows turn valid exactly at the 35th symbol
    * - ``test=meter``
-     - A loop-delay measurement with the code at full scale; lag and gain against the channel
+     - Loop-delay measurements with the code at +62 and -63, gains that reach both limits of
+       ``METER_GAIN``, a window of 2^11 cycles, the result loaded and kept through a core reset
    * - ``test=adapt_control``
-     - Enable and step changes in mid-traffic; frozen coefficients stay frozen
+     - Enable and step changes in mid-traffic; frozen coefficients stay frozen; a zero-error
+       channel under which no tap moves; the leak set and leak rate at L' = 2 and 8; the gain
+       term held while coarse adaptation is off
    * - ``test=registers``
      - Every register: reset value, write and read back, limits, read-only and unmapped
        addresses, forwarding of other nodes' words, refused commands
    * - ``test=coefficients``
-     - Coefficient writes and reads over the ring, a write against an update in flight
+     - Coefficient writes and reads over the ring, a write against an update in flight,
+       alternating patterns in every fine macro, commands to absent units and macros, and reads
+       whose select travels in the same settings set as the command
    * - ``test=adc_gaps``
-     - Long and single-cycle gaps in ``adc_valid``: no update from a missing sample
+     - Long and single-cycle gaps in ``adc_valid``: no update from a missing sample; the far
+       echo adapts at step 15, where most updates come from the dither alone
+
+The ``converge_short`` case (far echo at offset 16) is generated but no run reads it; the
+``converge`` and ``far_window`` runs cover that offset.
+
+The bench's runs take about 9 s together in two-state simulation and 23 s in four-state
+simulation. The late change has its own test, described in ``eco/README.rst``.
