@@ -118,8 +118,5 @@ Runs
      - Long and single-cycle gaps in ``adc_valid``: no update from a missing sample; the far
        echo adapts at step 15, where most updates come from the dither alone
 
-The ``converge_short`` case (far echo at offset 16) is generated but no run reads it; the
-``converge`` and ``far_window`` runs cover that offset.
-
 The bench's runs take about 9 s together in two-state simulation and 23 s in four-state
 simulation. The late change has its own test, described in ``eco/README.rst``.

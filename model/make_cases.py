@@ -191,7 +191,6 @@ def all_cases():
     return [
         case_workload(),
         case_converge("converge", 21, [2000] * 4, [2, 10, 14, 29], 12000),
-        case_converge("converge_short", 22, [16] * 4, [20, 14, 10, 6], 6000),
         case_fullscale(),
         case_adc_gaps(),
     ]
