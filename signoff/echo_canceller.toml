@@ -57,6 +57,12 @@ modes = ["func"]
 reason = "sets held in the sending domain and taken on a synchronized request toggle"
 
 [[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs reach only the scan data pins of the partitions' chains, which scan_en at 0 deselects in functional mode; their setup is timed in shift mode"
+
+[[crossing]]
 scheme = "other"
 from = ["core_rst_n", "ring_rst_n", "u_settings_transfer.*", "u_status_transfer.*"]
 modes = ["shift"]

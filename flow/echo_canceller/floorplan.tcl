@@ -109,3 +109,67 @@ constrain_pin_sides {
   bottom {adc_* dac_*}
   left   {ring_* core_rst_n scan_* test_mode}
 } {core_clk}
+
+# Take the rows out of the bands along the partitions' north and south edges. The grid leaves
+# those bands without M5 straps (see the power grid), so a cell there would draw its current
+# along up to 170 um of M1 and M2 rail to the next channel; the first layout dropped 23% there.
+# Rows in the channels between the partitions keep their straps and stay.
+set band [expr {round(1.5 * $dbu)}]
+set cuts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni {pair_slice far_echo}} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach edge [list [$box yMin] [$box yMax]] {
+    lappend cuts [list [$box xMin] [expr {$edge - $band}] [$box xMax] [expr {$edge + $band}]]
+  }
+}
+
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach cut $cuts {
+    lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+    if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1} {
+      continue
+    }
+    set kept {}
+    foreach span $spans {
+      lassign $span start end
+      if {$end <= $cut_x0 || $start >= $cut_x1} {
+        lappend kept $span
+        continue
+      }
+      if {$start < $cut_x0} {
+        lappend kept [list $start $cut_x0]
+      }
+      if {$end > $cut_x1} {
+        lappend kept [list $cut_x1 $end]
+      }
+    }
+    set spans $kept
+  }
+  if {$spans eq [list [list [$box xMin] [$box xMax]]]} {
+    continue
+  }
+
+  # Rebuild the row as the pieces outside the bands, on its own site grid
+  set site [$row getSite]
+  set width [$site getWidth]
+  set name [$row getName]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  set piece 0
+  foreach span $spans {
+    lassign $span start end
+    set first [expr {$origin_x + (($start - $origin_x + $width - 1) / $width) * $width}]
+    set sites [expr {($end - $first) / $width}]
+    if {$sites < 1} {
+      continue
+    }
+    odb::dbRow_create $block ${name}_$piece $site $first $origin_y $orient HORIZONTAL $sites $width
+    incr piece
+  }
+}

@@ -1,0 +1,31 @@
+name,figure,value
+far_echo,bench_cycles,8000
+far_echo,bench_pair_samples_per_cycle,1
+far_echo,bench_symbol_to_dac_cycles,5
+far_echo,cell_area_um2,5107.01
+far_echo,core_area_um2,13108.2
+far_echo,die_area_um2,13641
+far_echo,excepted_endpoints,0
+far_echo,exceptions,4
+far_echo,hold_slack_ns,0.018108
+far_echo,period_ns,0.937
+far_echo,power_mw,90.9464
+far_echo,setup_slack_ns,0.031922
+far_echo,synth_cells,33435
+far_echo,timed_endpoints,13246
+far_echo,wire_length_um,226714
+pair_slice,bench_cycles,8000
+pair_slice,bench_pair_samples_per_cycle,1
+pair_slice,bench_symbol_to_dac_cycles,5
+pair_slice,cell_area_um2,6524.35
+pair_slice,core_area_um2,14825.9
+pair_slice,die_area_um2,15376
+pair_slice,excepted_endpoints,0
+pair_slice,exceptions,4
+pair_slice,hold_slack_ns,0.020462
+pair_slice,period_ns,0.937
+pair_slice,power_mw,88.0374
+pair_slice,setup_slack_ns,0.015345
+pair_slice,synth_cells,42827
+pair_slice,timed_endpoints,16960
+pair_slice,wire_length_um,390662
