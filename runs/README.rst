@@ -87,3 +87,36 @@ final figures use extracted parasitics. A record that explains the run is linked
      -
      -
      - :doc:`r05-function-checks`
+   * - R07
+     - all three
+     - 8a3ce7a
+     - final
+     - +9.3 / +17.5 / +83.0
+     - 0
+     - +22.9 / +17.9 / +17.7
+     - none
+     - 0
+     - 6,622 / 5,183 / 2,792
+     - :doc:`r06-outlines-and-top`
+   * - R08
+     - echo_canceller
+     - 8a3ce7a
+     - sign-off (failed)
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`r07-top-ir`
+   * - R09
+     - pair_slice, far_echo
+     - ba73883
+     - sign-off PASS
+     - +15.3 / +31.9
+     - 0
+     - +20.5 / +18.1
+     - none
+     - 0
+     - 6,524 / 5,107
+     - :doc:`r08-partition-signoff`

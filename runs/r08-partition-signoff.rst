@@ -1,0 +1,53 @@
+R09: whole sign-off runs of the partitions
+==========================================
+
+Both partitions ran the whole sign-off command side by side, with ``--record``, on commit ba73883
+(the design of that commit; later commits changed only documents, the top's scripts and unused
+test data). Both give SIGNOFF PASS. The reports' verdict lines are in ``runs/signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pair_slice``
+     - ``far_echo``
+   * - Verdict
+     - SIGNOFF PASS (27 checks)
+     - SIGNOFF PASS (27 checks)
+   * - Setup slack, func, SS
+     - +15.3 ps
+     - +31.9 ps
+   * - Hold slack, FF
+     - +20.5 ps
+     - +18.1 ps
+   * - Clock latency / skew
+     - 290 / 32 ps
+     - 262 / 45 ps
+   * - Placed cells / synthesized
+     - 53,052 / 42,827
+     - 41,272 / 33,435
+   * - Utilization (sign-off's, with macros)
+     - 58.9%
+     - 64.5%
+   * - Power (macros)
+     - 88.0 mW (66.5)
+     - 90.9 mW (74.3)
+   * - Static IR drop (limit 1%)
+     - 0.94%
+     - 0.60%
+   * - DRC markers judged / router violations
+     - 0 / 0
+     - 0 / 0
+   * - Lines / branches covered
+     - 100% / 100%
+     - 98.6% / 98.1%
+   * - Mutants caught (all, control)
+     - 93% / 90%
+     - 90% / 70%
+   * - Run time / peak memory
+     - 48 min / 5.6 GB
+     - 37 min / 5.9 GB
+
+The slice's drop of 0.94% is close to its 1% share; most of its 88 mW is the nine macros. The
+slice's earlier run on commit 8a3ce7a gave the same figures and failed only on pending rows that
+no longer failed, which were then removed.

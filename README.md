@@ -1,42 +1,80 @@
 # Jacamar-EC: echo and NEXT canceller
 
 Jacamar-EC is the echo and NEXT canceller of one port of a quad-port 10GBASE-T PHY, taken from
-RTL to GDS in the ASAP7 kit at 1.067 GHz. Each port's block takes one 10-bit ADC sample per pair
-in every cycle, drives a 7-bit cancellation DAC ahead of the ADC from a coarse replica of the
-echo and NEXT, and gives a 12-bit cancelled sample per pair after a fine canceller, a filter on
-the DAC's truncation error and a far-echo canceller. It is built in three levels: the top
-`echo_canceller`, the partition `pair_slice` placed four times, and the partition `far_echo`.
+RTL to GDS in the ASAP7 kit at 1.067 GHz. The block takes one 10-bit ADC sample per pair in every
+cycle, drives a 7-bit cancellation DAC ahead of the ADC from a coarse replica of the echo and
+NEXT, and gives a 12-bit cancelled sample per pair after a fine canceller, a filter on the DAC's
+truncation error and a far-echo canceller. All coefficients adapt by delayed LMS. It is built in
+three levels: the top `echo_canceller`, the partition `pair_slice` placed four times, and the
+partition `far_echo`.
+
+![Layout of echo_canceller: four slices, the far-echo partition and the PLL keep-out](doc/images/echo_canceller_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and the review of the plan is in
-[doc/design_review.rst](doc/design_review.rst).
+[doc/interface.rst](doc/interface.rst), the review of the plan is in
+[doc/design_review.rst](doc/design_review.rst), the testbench and reference model in
+[doc/verification.rst](doc/verification.rst), the partition budgets in
+[doc/budgets.rst](doc/budgets.rst), and the runs in [runs/README.rst](runs/README.rst).
 
 ## Status
 
-The design is not signed off. The table gives each target and the measured figure with the run
-that made it.
+The base revision's partitions are signed off: `pair_slice` and `far_echo` each give
+SIGNOFF PASS in a whole run of the sign-off command (commit fcb461f). The top is open; its
+status and the late-change revision are below. The RTL and the outlines are frozen.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, SS 0.63 V 100 C, 5% OCV | 0.937 ns | not yet measured | |
-| Hold at FF | met | not yet measured | |
-| Symbol to DAC code | at most 6 cycles | 5 by design, not yet measured | |
-| Throughput | 1 sample per pair per cycle | not yet measured | |
-| SLVT share | at most 35% of cells | not yet measured | |
-| Utilization | slice 52%, far echo 53% | not yet measured | |
-| Top channels | at most 12 um | not yet measured | |
-| Routing layers | partitions to M5, top to M7 | not yet measured | |
-| Static IR drop | 3% in all (1% partition, 2% top) | not yet measured | |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps | sign-off R09 |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps | sign-off R09 |
+| Symbol in to DAC code out | at most 6 cycles | 5 | bench workload, R06 |
+| Throughput | 1 sample per pair per cycle | 1.0 | bench workload, R06 |
+| SLVT share | at most 35% of cells | slice 17.6%, far echo 26.4%, top 6.8% | flow final reports, R07 |
+| Utilization (cells over core less macros) | slice 52%, far echo 53% | 52.1%, 52.7% | flow final reports, R07 |
+| Top channels | at most 12 um | 11.88 um widest | floorplan check, R07 |
+| Routing layers | partitions to M5, top to M7 | met | sign-off routing, floorplan check |
+| Static IR drop | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top open | sign-off R09 |
+| DRC, LVS | clean | 0 markers, LVS clean in both partitions | sign-off R09 |
+| Cells | about 117,000 placed | about 274,000 placed (53,052 a slice, 41,272 far echo) | R01, R09 |
+
+The design is larger than its estimate because every slice rewrites all of its coefficient words
+in every cycle; the sizing record in [runs/r01-first-synthesis.rst](runs/r01-first-synthesis.rst)
+explains it and the choice of 25 fine taps (48 macros in the block, against 52 at 30 taps).
+
+### Open
+
+- The top's whole sign-off run. Its first run failed on static IR (22.7% on VDD in rows along
+  the partitions' edges that had no strap above them) and on one unlisted crossing; both are
+  mended in commit fcb461f and its second run is the last figure to come.
+- The late-change revision is prepared but not signed off: its RTL patch, test and layout script
+  are in [eco/](eco/README.rst). Its script has run on the routed slice, adding 34 cells with no
+  base cell moved, and the result is proven equivalent to the patched RTL.
+- The project's own checks for scan shift, four-state reset values, flat timing across the
+  hierarchy and the targets that the sign-off command does not measure are listed in
+  [runs/README.rst](runs/README.rst) with their state.
+- Two operating limits of the arithmetic, found with the reference model, are stated in the plan
+  (*Operating limits*): the coarse replica's dither floor while it adapts, and the lags between
+  the fine taps and the coarse span at long loop delays.
 
 ## Tools
 
 The project needs the sign-off command `signoff`, which judges every level, and the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
-with OpenROAD, KLayout and Verilator.
+with OpenROAD, KLayout and Verilator. Nothing that the sign-off command checks is re-implemented
+here.
+
+## Build
+
+    make synth-LEVEL place-LEVEL gds-LEVEL   # LEVEL: pair_slice, far_echo or echo_canceller
+    make signoff                             # every level to GDS, then the sign-off command on each
+    make bench                               # the twelve testbench runs
+
+Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
+inputs changes.
 
 ## Test
 
     make ci
 
-runs what CI runs: the testbench, the flow through global placement of `pair_slice`, the
-equivalence check of that netlist and the early sign-off of every level.
+runs what CI runs: the sign-off command's design and bench checks at every level (mutants at the
+top), the flow through global placement of `pair_slice`, the equivalence check of that netlist,
+the early sign-off of every level, and the floorplan and scan check.
