@@ -115,7 +115,7 @@ Budgets
        in a 120 um slice.
      - high
      - Macros unrotated, in mirrored pairs round a shared vertical pin channel, with room for hold
-       buffers.
+       buffers. The channel is 10.8 um as built, since the plan's 7 um did not route (run R03).
      - floorplan check, placed trial
    * - B2
      - The plan's utilization counts cells over the core less macros; the sign-off figure counts
