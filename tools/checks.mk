@@ -1,0 +1,44 @@
+# Project checks beside sign-off
+
+CHECKS_DIR ?= $(BUILD)/own_checks
+CHECK_THREADS ?= 2
+CHECK_VERILATOR ?= verilator
+CHECK_YOSYS ?= yosys
+CHECK_STA ?= sta
+CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
+
+.PHONY: own-checks scan-shift xcheck flat-timing check-targets
+
+# Run every check, so that one failure does not hide the others, and fail at the end
+own-checks:
+	@status=0; \
+	for check in scan-shift xcheck flat-timing check-targets; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
+
+# Scan shift through every chain of the final netlists, in Verilator with cells read from Liberty
+scan-shift:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/scan_shift.py --build $(BUILD) --out $(CHECKS_DIR)/scan_shift --threads $(CHECK_THREADS) \
+	  --simulator $(CHECK_VERILATOR) --liberty-reader $(CHECK_YOSYS) $(addprefix --model ,$(CHECK_MODELS))
+
+# Four-state reset check of the RTL top in Poppy, which starts every register unknown
+xcheck:
+	@mkdir -p $(CHECKS_DIR)/xcheck
+	@printf '%s\n' $(BENCH_RTL) tests/xcheck_tb.sv > $(CHECKS_DIR)/xcheck/files.f
+	@echo "xcheck: simulating tests/xcheck_tb.sv"
+	@poppy sim -f $(CHECKS_DIR)/xcheck/files.f --top xcheck_tb --seed $(SEED) $(XCHECK_ARGS) \
+	  > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1; \
+	python3 scripts/xcheck.py $(CHECKS_DIR)/xcheck/xcheck.log --status $$? --report $(CHECKS_DIR)/xcheck.txt
+
+# Flat timing of the top over the partitions' netlists and parasitics, one session a corner and mode
+flat-timing:
+	@mkdir -p $(CHECKS_DIR)
+	STA=$(CHECK_STA) SESSIONS=$(CHECK_THREADS) BUILD=$(BUILD) PLATFORM_DIR=$(PLATFORM_DIR) tclsh scripts/flat_timing.tcl
+
+# Targets that sign-off does not measure
+check-targets:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/check_targets.py --build $(BUILD) --signoff $(BUILD)/signoff --platform $(PLATFORM_DIR) \
+	  --report $(CHECKS_DIR)/targets.txt
