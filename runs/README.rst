@@ -120,3 +120,25 @@ final figures use extracted parasitics. A record that explains the run is linked
      - 0
      - 6,524 / 5,107
      - :doc:`r08-partition-signoff`
+   * - R10
+     - echo_canceller
+     - fcb461f
+     - sign-off (IR missed)
+     - met
+     - 0
+     - met
+     - none
+     - see record
+     - 2,792
+     - :doc:`r09-top-signoff`
+   * - R11
+     - all three
+     - fcb461f
+     - own checks
+     - +20.1 (flat)
+     - 0
+     - +17.9 (flat)
+     -
+     -
+     -
+     - :doc:`r10-own-checks`
