@@ -137,7 +137,7 @@ final figures use extracted parasitics. A record that explains the run is linked
      - own checks
      - +20.1 (flat)
      - 0
-     - +17.9 (flat)
+     - +17.8 (flat)
      -
      -
      -

@@ -21,8 +21,8 @@ seen to fail once on a bad input, as its notes say.
        Seen to fail when the core reset is never asserted.
      - PASS
    * - Flat timing of the hierarchy
-     - func setup at SS +20.1 ps, shift setup +4,591 ps, hold at FF +17.9 ps in both modes, on the
-       top layout of commit 8a3ce7a. Seen to fail on a build folder without parasitics; not yet
+     - func setup at SS +20.1 ps, shift setup +4,548 ps, hold at FF +17.8 ps in both modes, on the
+       top layout of commit fcb461f. Seen to fail on a build folder without parasitics; not yet
        seen to fail on a negative slack.
      - PASS
    * - Targets

@@ -27,7 +27,7 @@ late-change revision is prepared but not signed off. The RTL and the outlines ar
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top met; flat +20.1 ps | sign-off R09, R10; flat timing R11 |
-| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top met; flat +17.9 ps | sign-off R09, R10; flat timing R11 |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top met; flat +17.8 ps | sign-off R09, R10; flat timing R11 |
 | Symbol in to DAC code out | at most 6 cycles | 5 | bench workload, R06 |
 | Throughput | 1 sample per pair per cycle | 1.0 | bench workload, R06 |
 | SLVT share | at most 35% of cells | slice 17.6%, far echo 26.4%, top 6.8% | flow final reports, R07 |
