@@ -123,13 +123,13 @@ final figures use extracted parasitics. A record that explains the run is linked
    * - R10
      - echo_canceller
      - fcb461f
-     - sign-off (IR missed)
-     - met
+     - sign-off (IR, DRC missed)
+     - +89.0
      - 0
-     - met
+     - +20.4
      - none
-     - see record
-     - 2,792
+     - 945
+     - 2,616
      - :doc:`r09-top-signoff`
    * - R11
      - all three

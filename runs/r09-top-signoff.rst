@@ -2,7 +2,9 @@ R10: the top's whole sign-off run
 =================================
 
 The top ran the whole sign-off command on commit fcb461f, after both partitions had passed (R09),
-so its levels check read their runs. Every check passed but the static drop.
+so its levels check read their runs (it passed). Every check passed but the static drop and DRC.
+Setup slack is +89.0 ps at SS and hold +20.4 ps at FF; the top draws 449 mW with its partitions;
+the run took 72 minutes.
 
 ::
 
@@ -22,3 +24,18 @@ The run's other figures: setup and hold met in both modes at every corner, clock
 budgets, crossings (with the scan inputs listed as static), equivalence and RTL checks, gate
 simulation, coverage, mutants, power, routing and LVS all passed. The verdict lines are in
 ``runs/signoff/echo_canceller.txt``.
+
+DRC
+---
+
+::
+
+  FAIL  drc          3 of 4 items passed
+        fail rule/M4.W.3: 945 of 'M4 vertical width may not be an even integer multiple of its
+        minimum width' at (160.00, 143.42) in echo_canceller, ... and 942 more
+        note: the deck ran on 234 of the die's 1166 windows
+
+The markers are spread over the slices' and the far-echo partition's areas, not over the top's own
+channels. Each partition's own run checks 36 windows and passed, so the shapes are most likely in
+the partitions' layouts and were missed by their samples. They were not traced in this run; the item
+stands in ``signoff/pending``.

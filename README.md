@@ -20,14 +20,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 The design is not signed off. The base revision's partitions are: `pair_slice` and `far_echo`
 each give SIGNOFF PASS in a whole run of the sign-off command (run R09, commit ba73883). The
-top's whole run (R10, commit fcb461f) passes every check but its static IR drop, and the
+top's whole run (R10, commit fcb461f) passes every check but its static IR drop and DRC, and the
 late-change revision is prepared but not signed off. The RTL and the outlines are frozen
 (tag v0.2).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top met; flat +20.1 ps | sign-off R09, R10; flat timing R11 |
-| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top met; flat +17.8 ps | sign-off R09, R10; flat timing R11 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +89.0 ps; flat +20.1 ps | sign-off R09, R10; flat timing R11 |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +20.4 ps; flat +17.8 ps | sign-off R09, R10; flat timing R11 |
 | Symbol in to DAC code out | at most 6 cycles | 5 | bench workload, R06 |
 | Throughput | 1 sample per pair per cycle | 1.0 | bench workload, R06 |
 | SLVT share | at most 35% of cells | slice 17.6%, far echo 26.4%, top 6.8% | flow final reports, R07 |
@@ -35,8 +35,8 @@ late-change revision is prepared but not signed off. The RTL and the outlines ar
 | Top channels | at most 12 um | 11.88 um between partitions; the top logic region beside the keep-out (71.76 um) is left empty by placement (missed) | floorplan and targets checks, R07, R11 |
 | Routing layers | partitions to M5, top to M7 | met | sign-off routing, floorplan check |
 | Static IR drop | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 7.85% (missed) | sign-off R09, R10 |
-| DRC, LVS | clean | 0 markers, LVS clean in both partitions | sign-off R09 |
-| Cells | about 117,000 placed | about 274,000 placed (53,052 a slice, 41,272 far echo) | R01, R09 |
+| DRC, LVS | clean | partitions 0 markers on their sampled windows; top 945 markers of M4.W.3 inside the partitions' areas (missed); LVS clean at every level | sign-off R09, R10 |
+| Cells | about 117,000 placed | 274,302 placed (53,052 a slice, 41,272 far echo, 20,822 top) | R01, R09, R10 |
 
 The design is larger than its estimate because every slice rewrites all of its coefficient words
 in every cycle; the sizing record in [runs/r01-first-synthesis.rst](runs/r01-first-synthesis.rst)
@@ -49,6 +49,9 @@ explains it and the choice of 25 fine taps (48 macros in the block, against 52 a
   which commit fcb461f mended. The analysis loads each partition's whole current at one node,
   and whether that or the top's M6 joins to the partitions' straps sets the remaining figure is
   not settled (signoff/pending).
+- DRC at the top: 945 markers of one M4 width rule, spread over the partitions' areas in the
+  top's sampled windows. The partitions' own runs passed on their smaller samples, so their DRC
+  pass is in doubt until the shapes are traced (signoff/pending).
 - The top logic region between slice B and the keep-out holds 0.1% of the top's cells, because
   placement put them in the channels beside the partition pins; the region then reads as a
   72 um channel. A placement region for the meter and ring logic is the next change.
