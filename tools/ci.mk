@@ -3,9 +3,9 @@
 CI_LEVELS := pair_slice far_echo echo_canceller
 CI_PLACED := pair_slice
 
-# Sign-off groups on the sources; the top also draws mutants
+# Sign-off groups on the sources; the top's mutants run last, alone
 CI_CHECKS := lock,design,bench
-CI_CHECKS_echo_canceller := lock,design,bench,mutants
+CI_MUTANTS := echo_canceller
 
 # Steps side by side, each sign-off run and flow stage on its own four cores
 CI_JOBS := 3
@@ -14,17 +14,34 @@ CI_CORES := 4
 # Run every step, so that one failure does not hide the others, and fail at the end
 .PHONY: ci ci-steps
 ci:
-	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan"
+	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan, then mutants"
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; status=$$?; \
+	  $(MAKE) --no-print-directory ci-mutants || status=1; \
 	  if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; exit $$status
 
 ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-floorplan
 
-# Sources, bench and mutants at each level
+# Sources and bench at each level
 .PHONY: $(CI_LEVELS:%=ci-signoff-%)
 $(CI_LEVELS:%=ci-signoff-%): ci-signoff-%:
-	@echo "ci: signoff $* --only $(or $(CI_CHECKS_$*),$(CI_CHECKS))"
-	signoff run signoff/$*.toml --only $(or $(CI_CHECKS_$*),$(CI_CHECKS)) -j $(CI_CORES) --out build/signoff/$*.ci
+	@echo "ci: signoff $* --only $(CI_CHECKS)"
+	signoff run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_CORES) --out build/signoff/$*.ci
+
+# Mutants on an otherwise idle machine. signoff 1.6d once failed to start its first bench with
+# "Text file busy" (ETXTBSY, a script run while another of its threads still held it open for
+# writing); that start-up error alone gets one more run, and the log says so. Any other
+# failure, or the same error twice, fails.
+.PHONY: ci-mutants
+ci-mutants:
+	@echo "ci: signoff $(CI_MUTANTS) --only mutants"
+	@log=build/signoff/$(CI_MUTANTS).mutants.log; mkdir -p build/signoff; \
+	  { signoff run signoff/$(CI_MUTANTS).toml --only mutants -j $(CI_CORES) --out build/signoff/$(CI_MUTANTS).mutants; \
+	    echo $$? > $$log.status; } 2>&1 | tee $$log; status=$$(cat $$log.status); \
+	  if [ $$status -ne 0 ] && grep -q "Text file busy" $$log; then \
+	    echo "ci: the mutants run did not start its bench (Text file busy); running it once more"; \
+	    signoff run signoff/$(CI_MUTANTS).toml --only mutants -j $(CI_CORES) --out build/signoff/$(CI_MUTANTS).mutants; \
+	    status=$$?; \
+	  fi; exit $$status
 
 # Placed netlist of the main partition against its RTL
 .PHONY: ci-eqcheck
