@@ -23,6 +23,7 @@ stage_scripts_floorplan = scan_swap.tcl power.tcl
 stage_scripts_place = scan_stitch.tcl checks.tcl
 stage_scripts_cts = clock.tcl
 stage_scripts_route = clock.tcl
+stage_scripts_finish = macro_pads.tcl
 flow_files = $(sort $(call shared_scripts,$(1)) flow/common/$(2).tcl \
   $(wildcard $(foreach script,$(stage_scripts_$(2)),flow/common/$(script) flow/$(1)/$(script))) \
   $(if $(filter floorplan,$(2)),flow/$(1)/floorplan.tcl))

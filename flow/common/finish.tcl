@@ -6,6 +6,9 @@ source $flow_dir/common/summary.tcl
 
 read_db $build_dir/routed.odb
 
+# Widen the supply via pads on macros' M4 bars
+source $flow_dir/common/macro_pads.tcl
+
 # Fill the rows; decaps only before routing, so fillers alone here
 filler_placement $fill_cells
 global_connect
