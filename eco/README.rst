@@ -135,11 +135,19 @@ finds a flag taken from the wrong sample.
 Project testbench on the patched RTL
 ------------------------------------
 
+The reference model computes either revision. In the second revision it drops the coarse,
+truncation, fine and gain updates of every full-scale sample, with the flag of each group
+aligned as in the table above. ``model/make_cases.py --revision 2`` writes the cases of the
+second revision into ``tests/cases_rev2``, with the same files as ``tests/cases``. Without the
+option the script writes the base cases into ``tests/cases`` exactly as before.
+
 You run the project's testbench on the patched copy with the same build as ``make bench``,
-with the RTL paths moved to the copy:
+with the RTL paths moved to the copy. The four runs that have a case take the second
+revision's case with ``+case``:
 
 .. code-block:: sh
 
+   python3 model/make_cases.py --revision 2
    files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
      | sed "s#rtl/#build/eco/rtl/#g")
    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module echo_canceller_tb \
@@ -147,39 +155,61 @@ with the RTL paths moved to the copy:
      $(grep -v '^#' tb/bench.f) > build/eco/bench.log 2>&1
    for run in workload converge core_reset ring_reset cadence fullscale far_window meter \
        adapt_control registers coefficients adc_gaps; do
-     build/eco/bench/echo_canceller_tb +test=$run +period_ns=0.937 > build/eco/bench_$run.log 2>&1
+     case=
+     [ -d tests/cases_rev2/$run ] && case=+case=tests/cases_rev2/$run
+     build/eco/bench/echo_canceller_tb +test=$run $case +period_ns=0.937 > build/eco/bench_$run.log 2>&1
      printf '%-14s %s\n' $run "$(grep -v '^- ' build/eco/bench_$run.log | tail -1)"
    done
+
+The same loop on the base build, or without ``+case``, gives the other columns of the
+table:
 
 .. list-table::
    :header-rows: 1
 
    * - Run
-     - Base RTL
-     - Patched RTL
-     - Full-scale ADC samples in the case
+     - Base RTL, base cases
+     - Base RTL, revision 2 cases
+     - Patched RTL, base cases
+     - Patched RTL, revision 2 cases
+     - Full-scale ADC samples in the revision 2 case
    * - ``workload``
      - pass
      - fail, 11 mismatches from edge 179
-     - 76
+     - fail, 11 mismatches from edge 179
+     - pass
+     - 72
    * - ``fullscale``
      - pass
      - fail, 11 mismatches from edge 139
-     - 7,916
+     - fail, 11 mismatches from edge 139
+     - pass
+     - 8,768
    * - ``adc_gaps``
      - pass
      - fail, 11 mismatches from edge 153
-     - 71
-   * - the other nine runs
+     - fail, 11 mismatches from edge 153
+     - pass
+     - 70
+   * - ``converge``
      - pass
      - pass
-     - 0 or no case
+     - pass
+     - pass
+     - 0
+   * - the other eight runs
+     - pass
+     - pass
+     - pass
+     - pass
+     - no case
 
-The three runs that change compare the block with the reference model's expected outputs,
-and the model computes the base revision, which adapts on full-scale samples. Their first
-mismatches follow the first full-scale samples of each case, so these failures are expected.
-The second revision needs the model to drop the same updates, and its cases generated again,
-before those runs can pass on it.
+Each RTL passes all twelve runs with the cases of its own revision, in about 8 s for the
+twelve together. In the crossed runs the first mismatches follow the first full-scale samples
+after ``rx_valid`` rises, where the two revisions first write different taps. The first
+difference is on ``dac_data``, at edges 171, 135 and 148. The ``converge`` case has no
+full-scale sample, so its expected outputs are the same in both revisions. The four case runs
+give the same outcome in the four-state simulator of ``tools/sim.mk``.
 
 Cells
 -----

@@ -22,6 +22,11 @@ CLEAR_EDGES = 4
 FIRST_TAKEN_EDGE = RESET_EDGE + CLEAR_EDGES + 1
 DITHER_SEED = 0xACE1
 
+# Pair slice revisions
+BASE_REVISION = 1
+LATE_REVISION = 2
+REVISIONS = (BASE_REVISION, LATE_REVISION)
+
 # Ring register addresses
 ADAPT_ENABLE = 0x01
 STEP = 0x02
@@ -90,6 +95,10 @@ def gain_track(gain, main_tap, dither, shift):
 
 def gain_main_tap(gain):
     return saturate((gain + 8) >> 4, 8)
+
+
+def full_scale(sample):
+    return sample in (-512, 511)
 
 
 def coarse_delay(loop_delay):
@@ -290,8 +299,9 @@ class SymbolHistory:
 
 
 class PairSlice:
-    def __init__(self, pair, settings, top):
+    def __init__(self, pair, settings, top, revision=BASE_REVISION):
         self.pair = pair
+        self.clip_drops_updates = revision == LATE_REVISION
         self.settings = settings
         self.top = top
         self.loop_delay = max(settings.loop_delay(pair), 2)
@@ -318,8 +328,10 @@ class PairSlice:
         self.estimate = defaultdict(int)
         self.error = defaultdict(int)
         self.error_valid = defaultdict(bool)
+        self.error_clip = defaultdict(bool)
         self.scaled_error = defaultdict(int)
         self.scaled_valid = defaultdict(bool)
+        self.scaled_clip = defaultdict(bool)
 
     def load_gain(self, value):
         self.gain = value
@@ -362,6 +374,7 @@ class PairSlice:
         source = edge + 2 - self.coarse_delay + self.loop_delay
         self.scaled_error[edge + 1] = scaled_error(self.error[source], self.gain)
         self.scaled_valid[edge + 1] = self.error_valid[source]
+        self.scaled_clip[edge + 1] = self.error_clip[source]
 
         self.write_back(edge - 2, edge)
 
@@ -375,6 +388,7 @@ class PairSlice:
         sample = edge - 5
         valid = self.ready[sample] and self.top.adc_valid[sample]
         self.error_valid[sample] = valid
+        self.error_clip[sample] = self.clip_drops_updates and full_scale(self.top.adc[sample][self.pair])
         if valid:
             self.error[sample] = saturate(self.top.adc[sample][self.pair] - self.estimate[sample], 12)
         else:
@@ -410,7 +424,7 @@ class PairSlice:
         dither = self.dither
         hold = self.top.hold[sample]
         error = self.error[sample - 8]
-        valid = self.error_valid[sample - 8] and not hold
+        valid = self.error_valid[sample - 8] and not self.error_clip[sample - 8] and not hold
         updated = [False, False, False]
 
         if settings.fine_enable and valid:
@@ -428,7 +442,7 @@ class PairSlice:
             truncation = saturate(truncation + step, 8)
             updated[1] = True
 
-        if settings.coarse_enable and self.scaled_valid[sample] and not hold:
+        if settings.coarse_enable and self.scaled_valid[sample] and not self.scaled_clip[sample] and not hold:
             regressor = self.coarse_regressor(sample, 3 * self.coarse_delay // 4)
             step = lms_step(self.scaled_error[sample] * regressor, dither.dither(settings.coarse_step),
                             settings.coarse_step)
@@ -548,8 +562,11 @@ class FarEcho:
 
 
 class EchoCanceller:
-    def __init__(self, settings):
+    def __init__(self, settings, revision=BASE_REVISION):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not modelled")
         self.settings = settings
+        self.revision = revision
         self.edge_count = 0
         self.tracker = PhaseTracker()
         self.history = SymbolHistory()
@@ -562,7 +579,7 @@ class EchoCanceller:
         self.adc = defaultdict(lambda: [0] * PAIRS)
         self.adc_valid = defaultdict(bool)
 
-        self.slices = [PairSlice(pair, settings, self) for pair in range(PAIRS)]
+        self.slices = [PairSlice(pair, settings, self, revision) for pair in range(PAIRS)]
         self.far_echo = FarEcho(settings, self)
 
         # first settings set after the core reset

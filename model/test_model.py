@@ -250,6 +250,114 @@ def test_gain_load_substitutes_main_tap():
         assert not pair_slice.truncation[:, 1:].any()
 
 
+def test_revision_is_checked():
+    try:
+        model.EchoCanceller(settings(), revision=3)
+    except ValueError:
+        return
+    raise AssertionError("revision 3 was accepted")
+
+
+def update_record(revision, adc_rows, edges):
+    # groups updated for each sample, in the order coarse, truncation, fine
+    canceller = model.EchoCanceller(settings(enable=0x1F, steps=0x2234), revision)
+    stimulus = cadence_stimulus(edges, seed=5)
+    record = {}
+    outputs = []
+    for edge, (valid, data, adc_valid, _) in enumerate(stimulus):
+        outputs.append(canceller.step(valid, data, adc_valid, adc_rows[edge]))
+        for pair, pair_slice in enumerate(canceller.slices):
+            if edge - 1 in pair_slice.update_words:
+                record[pair, edge - 1] = list(pair_slice.update_words[edge - 1][4])
+    return canceller, record, outputs
+
+
+def test_full_scale_sample_drops_aligned_updates():
+    # L' = 8: fine and truncation take e(n - 8), coarse takes e(n - Dc + 1 + L') = e(n - 7)
+    edges = 600
+    generator = np.random.default_rng(7)
+    adc_rows = [[int(value) for value in generator.integers(-300, 301, 4)] for _ in range(edges)]
+    clipped = {300: 511, 420: -512}
+    for edge, code in clipped.items():
+        adc_rows[edge][0] = code
+    adc_rows[360][0] = 510
+    adc_rows[380][1] = -511
+
+    base, base_record, base_outputs = update_record(model.BASE_REVISION, adc_rows, edges)
+    late, late_record, late_outputs = update_record(model.LATE_REVISION, adc_rows, edges)
+
+    # the ADC sample given at edge t is sample t - 3 of the slices
+    samples = [edge - 3 for edge in clipped]
+    assert all(late.slices[0].error_clip[sample] for sample in samples)
+    assert sum(pair_slice.error_clip[sample] for pair_slice in late.slices
+               for sample in range(edges)) == len(samples)
+    assert not any(base.slices[0].error_clip.values())
+
+    # every group adapts throughout in the base revision
+    assert base_record.keys() == late_record.keys()
+    adapting = [key for key, updated in base_record.items() if updated == [True] * 3]
+    assert len(adapting) > 4 * 400
+
+    # the late revision drops the coarse update of n = s + 7 and the others of n = s + 8
+    dropped = {}
+    for key, updated in base_record.items():
+        for group in range(3):
+            if updated[group] != late_record[key][group]:
+                dropped.setdefault(key, []).append(group)
+    expected = {}
+    for sample in samples:
+        expected[0, sample + 7] = [0]
+        expected[0, sample + 8] = [1, 2]
+    assert dropped == expected, dropped
+
+    # outputs agree up to the first dropped write, at edge n + 2
+    first_write = min(samples) + 7 + 2
+    assert base_outputs[:first_write] == late_outputs[:first_write]
+    assert base_outputs != late_outputs
+
+
+def test_clipped_sample_keeps_gain_and_gain_load():
+    # the truncation update of test_truncation_update_and_gain, with e(n - 8) at full scale
+    canceller = model.EchoCanceller(settings(enable=0x0B, steps=0x2034, loop_delay=4), model.LATE_REVISION)
+    pair_slice = canceller.slices[0]
+    pair_slice.gain_marks = [False] * 4
+    truncation = np.zeros(8, dtype=np.int64)
+    truncation[0] = 32
+    pair_slice.truncation[2] = truncation
+    pair_slice.read_words[50] = (2, np.zeros(24, dtype=np.int64), truncation, np.zeros(model.FINE_TAPS, dtype=np.int64))
+    pair_slice.error[42] = 20
+    pair_slice.error_valid[42] = True
+    pair_slice.error_clip[42] = True
+    pair_slice.truncation_error[37] = -8
+    pair_slice.truncation_error[36] = 5
+    pair_slice.dither.value = 0x59C3
+    pair_slice.update(50)
+    pair_slice.write_back(50, 52)
+    assert list(pair_slice.truncation[2]) == [32, 0, 0, 0, 0, 0, 0, 0]
+    assert pair_slice.gain == 512
+
+    # a gain load still writes the main tap on a full-scale sample
+    pair_slice.load_gain(0x1F7)
+    pair_slice.read_words[51] = (2, np.zeros(24, dtype=np.int64), truncation, np.zeros(model.FINE_TAPS, dtype=np.int64))
+    pair_slice.error_valid[43] = True
+    pair_slice.error_clip[43] = True
+    pair_slice.update(51)
+    pair_slice.write_back(51, 53)
+    assert list(pair_slice.truncation[2]) == [31, 0, 0, 0, 0, 0, 0, 0]
+    assert pair_slice.gain == 503
+
+
+def test_coarse_flag_follows_coarse_error():
+    # L' = 6, Dc = 16: the scaled error of sample n is e(n - 9), and so is its flag
+    canceller = model.EchoCanceller(settings(enable=0x01, loop_delay=6), model.LATE_REVISION)
+    pair_slice = canceller.slices[0]
+    pair_slice.error_clip[191] = True
+    pair_slice.edge(199)
+    assert pair_slice.scaled_clip[200]
+    pair_slice.edge(200)
+    assert not pair_slice.scaled_clip[201]
+
+
 def run_tracker(stream):
     tracker = model.PhaseTracker()
     phases = []
