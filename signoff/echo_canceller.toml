@@ -1,5 +1,5 @@
 # Echo and NEXT canceller top
-include = "signoff/echo_canceller.limits.toml"
+include = ["signoff/echo_canceller.limits.toml", "signoff/echo_canceller.sources.toml"]
 design = "design.json"
 
 [files]
@@ -74,110 +74,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# IR drop. The chip's grid above the block feeds it at points 25 um apart along each M7
-# strap, and the M7 straps of each rail stand 25 um apart. Every partition instance draws
-# the power of its own sign-off run, macros and logic (the default for a hardened block).
+# IR drop. The feed points, on every M7 strap where the chip's feed straps cross it, are in
+# the generated file included above. Each partition instance draws its own sign-off run's
+# power with every memory at the power that the requirements assume for the static drop
+# (1.5 mW for each 64x64 and 0.8 mW for each 256x32 macro): 88.04 mW less the 53.02 mW that
+# the slice's nine memories draw by their Liberty view gives 35.0 mW, and 90.95 mW less 59.09 mW
+# gives 31.9 mW for the far-echo partition (each memory's assumed power is in both figures).
 [power]
 mode = "func"
-sources.VDD = [
-  ["M7", 19.580, 12.500], ["M7", 19.580, 37.500], ["M7", 19.580, 62.500],
-  ["M7", 19.580, 87.500], ["M7", 19.580, 112.500], ["M7", 19.580, 137.500],
-  ["M7", 19.580, 162.500], ["M7", 19.580, 187.500], ["M7", 44.580, 12.500],
-  ["M7", 44.580, 37.500], ["M7", 44.580, 62.500], ["M7", 44.580, 87.500],
-  ["M7", 44.580, 112.500], ["M7", 44.580, 137.500], ["M7", 44.580, 162.500],
-  ["M7", 44.580, 187.500], ["M7", 69.580, 12.500], ["M7", 69.580, 37.500],
-  ["M7", 69.580, 62.500], ["M7", 69.580, 87.500], ["M7", 69.580, 112.500],
-  ["M7", 69.580, 137.500], ["M7", 69.580, 162.500], ["M7", 69.580, 187.500],
-  ["M7", 94.580, 12.500], ["M7", 94.580, 37.500], ["M7", 94.580, 62.500],
-  ["M7", 94.580, 87.500], ["M7", 94.580, 112.500], ["M7", 94.580, 137.500],
-  ["M7", 94.580, 162.500], ["M7", 94.580, 187.500], ["M7", 119.580, 12.500],
-  ["M7", 119.580, 37.500], ["M7", 119.580, 62.500], ["M7", 119.580, 87.500],
-  ["M7", 119.580, 112.500], ["M7", 119.580, 137.500], ["M7", 119.580, 162.500],
-  ["M7", 119.580, 187.500], ["M7", 144.580, 12.500], ["M7", 144.580, 37.500],
-  ["M7", 144.580, 62.500], ["M7", 144.580, 87.500], ["M7", 144.580, 112.500],
-  ["M7", 144.580, 137.500], ["M7", 144.580, 162.500], ["M7", 144.580, 187.500],
-  ["M7", 169.580, 12.500], ["M7", 169.580, 37.500], ["M7", 169.580, 62.500],
-  ["M7", 169.580, 87.500], ["M7", 169.580, 112.500], ["M7", 169.580, 137.500],
-  ["M7", 169.580, 162.500], ["M7", 169.580, 187.500], ["M7", 194.580, 12.500],
-  ["M7", 194.580, 37.500], ["M7", 194.580, 62.500], ["M7", 194.580, 87.500],
-  ["M7", 194.580, 112.500], ["M7", 194.580, 137.500], ["M7", 194.580, 162.500],
-  ["M7", 194.580, 187.500], ["M7", 219.580, 12.500], ["M7", 219.580, 37.500],
-  ["M7", 219.580, 62.500], ["M7", 219.580, 87.500], ["M7", 219.580, 112.500],
-  ["M7", 219.580, 137.500], ["M7", 219.580, 162.500], ["M7", 219.580, 187.500],
-  ["M7", 244.580, 12.500], ["M7", 244.580, 37.500], ["M7", 244.580, 62.500],
-  ["M7", 244.580, 87.500], ["M7", 244.580, 112.500], ["M7", 244.580, 137.500],
-  ["M7", 244.580, 162.500], ["M7", 244.580, 187.500], ["M7", 269.580, 12.500],
-  ["M7", 269.580, 37.500], ["M7", 269.580, 62.500], ["M7", 269.580, 87.500],
-  ["M7", 269.580, 112.500], ["M7", 269.580, 137.500], ["M7", 269.580, 162.500],
-  ["M7", 269.580, 187.500], ["M7", 294.580, 12.500], ["M7", 294.580, 37.500],
-  ["M7", 294.580, 62.500], ["M7", 294.580, 87.500], ["M7", 294.580, 112.500],
-  ["M7", 294.580, 137.500], ["M7", 294.580, 162.500], ["M7", 294.580, 187.500],
-  ["M7", 319.580, 12.500], ["M7", 319.580, 37.500], ["M7", 319.580, 62.500],
-  ["M7", 319.580, 87.500], ["M7", 319.580, 112.500], ["M7", 319.580, 137.500],
-  ["M7", 319.580, 162.500], ["M7", 319.580, 187.500], ["M7", 344.580, 12.500],
-  ["M7", 344.580, 37.500], ["M7", 344.580, 62.500], ["M7", 344.580, 87.500],
-  ["M7", 344.580, 112.500], ["M7", 344.580, 137.500], ["M7", 344.580, 162.500],
-  ["M7", 344.580, 187.500], ["M7", 369.580, 12.500], ["M7", 369.580, 37.500],
-  ["M7", 369.580, 62.500], ["M7", 369.580, 87.500], ["M7", 369.580, 112.500],
-  ["M7", 369.580, 137.500], ["M7", 369.580, 162.500], ["M7", 369.580, 187.500],
-  ["M7", 394.580, 12.500], ["M7", 394.580, 37.500], ["M7", 394.580, 62.500],
-  ["M7", 394.580, 87.500], ["M7", 394.580, 112.500], ["M7", 394.580, 137.500],
-  ["M7", 394.580, 162.500], ["M7", 394.580, 187.500], ["M7", 419.580, 137.500],
-  ["M7", 419.580, 162.500], ["M7", 419.580, 187.500], ["M7", 444.580, 137.500],
-  ["M7", 444.580, 162.500], ["M7", 444.580, 187.500], ["M7", 469.580, 137.500],
-  ["M7", 469.580, 162.500], ["M7", 469.580, 187.500], ["M7", 494.580, 137.500],
-  ["M7", 494.580, 162.500], ["M7", 494.580, 187.500], ["M7", 519.580, 137.500],
-  ["M7", 519.580, 162.500], ["M7", 519.580, 187.500],
-]
-sources.VSS = [
-  ["M7", 7.080, 12.500], ["M7", 7.080, 37.500], ["M7", 7.080, 62.500],
-  ["M7", 7.080, 87.500], ["M7", 7.080, 112.500], ["M7", 7.080, 137.500],
-  ["M7", 7.080, 162.500], ["M7", 7.080, 187.500], ["M7", 32.080, 12.500],
-  ["M7", 32.080, 37.500], ["M7", 32.080, 62.500], ["M7", 32.080, 87.500],
-  ["M7", 32.080, 112.500], ["M7", 32.080, 137.500], ["M7", 32.080, 162.500],
-  ["M7", 32.080, 187.500], ["M7", 57.080, 12.500], ["M7", 57.080, 37.500],
-  ["M7", 57.080, 62.500], ["M7", 57.080, 87.500], ["M7", 57.080, 112.500],
-  ["M7", 57.080, 137.500], ["M7", 57.080, 162.500], ["M7", 57.080, 187.500],
-  ["M7", 82.080, 12.500], ["M7", 82.080, 37.500], ["M7", 82.080, 62.500],
-  ["M7", 82.080, 87.500], ["M7", 82.080, 112.500], ["M7", 82.080, 137.500],
-  ["M7", 82.080, 162.500], ["M7", 82.080, 187.500], ["M7", 107.080, 12.500],
-  ["M7", 107.080, 37.500], ["M7", 107.080, 62.500], ["M7", 107.080, 87.500],
-  ["M7", 107.080, 112.500], ["M7", 107.080, 137.500], ["M7", 107.080, 162.500],
-  ["M7", 107.080, 187.500], ["M7", 132.080, 12.500], ["M7", 132.080, 37.500],
-  ["M7", 132.080, 62.500], ["M7", 132.080, 87.500], ["M7", 132.080, 112.500],
-  ["M7", 132.080, 137.500], ["M7", 132.080, 162.500], ["M7", 132.080, 187.500],
-  ["M7", 157.080, 12.500], ["M7", 157.080, 37.500], ["M7", 157.080, 62.500],
-  ["M7", 157.080, 87.500], ["M7", 157.080, 112.500], ["M7", 157.080, 137.500],
-  ["M7", 157.080, 162.500], ["M7", 157.080, 187.500], ["M7", 182.080, 12.500],
-  ["M7", 182.080, 37.500], ["M7", 182.080, 62.500], ["M7", 182.080, 87.500],
-  ["M7", 182.080, 112.500], ["M7", 182.080, 137.500], ["M7", 182.080, 162.500],
-  ["M7", 182.080, 187.500], ["M7", 207.080, 12.500], ["M7", 207.080, 37.500],
-  ["M7", 207.080, 62.500], ["M7", 207.080, 87.500], ["M7", 207.080, 112.500],
-  ["M7", 207.080, 137.500], ["M7", 207.080, 162.500], ["M7", 207.080, 187.500],
-  ["M7", 232.080, 12.500], ["M7", 232.080, 37.500], ["M7", 232.080, 62.500],
-  ["M7", 232.080, 87.500], ["M7", 232.080, 112.500], ["M7", 232.080, 137.500],
-  ["M7", 232.080, 162.500], ["M7", 232.080, 187.500], ["M7", 257.080, 12.500],
-  ["M7", 257.080, 37.500], ["M7", 257.080, 62.500], ["M7", 257.080, 87.500],
-  ["M7", 257.080, 112.500], ["M7", 257.080, 137.500], ["M7", 257.080, 162.500],
-  ["M7", 257.080, 187.500], ["M7", 282.080, 12.500], ["M7", 282.080, 37.500],
-  ["M7", 282.080, 62.500], ["M7", 282.080, 87.500], ["M7", 282.080, 112.500],
-  ["M7", 282.080, 137.500], ["M7", 282.080, 162.500], ["M7", 282.080, 187.500],
-  ["M7", 307.080, 12.500], ["M7", 307.080, 37.500], ["M7", 307.080, 62.500],
-  ["M7", 307.080, 87.500], ["M7", 307.080, 112.500], ["M7", 307.080, 137.500],
-  ["M7", 307.080, 162.500], ["M7", 307.080, 187.500], ["M7", 332.080, 12.500],
-  ["M7", 332.080, 37.500], ["M7", 332.080, 62.500], ["M7", 332.080, 87.500],
-  ["M7", 332.080, 112.500], ["M7", 332.080, 137.500], ["M7", 332.080, 162.500],
-  ["M7", 332.080, 187.500], ["M7", 357.080, 12.500], ["M7", 357.080, 37.500],
-  ["M7", 357.080, 62.500], ["M7", 357.080, 87.500], ["M7", 357.080, 112.500],
-  ["M7", 357.080, 137.500], ["M7", 357.080, 162.500], ["M7", 357.080, 187.500],
-  ["M7", 382.080, 12.500], ["M7", 382.080, 37.500], ["M7", 382.080, 62.500],
-  ["M7", 382.080, 87.500], ["M7", 382.080, 112.500], ["M7", 382.080, 137.500],
-  ["M7", 382.080, 162.500], ["M7", 382.080, 187.500], ["M7", 407.080, 12.500],
-  ["M7", 407.080, 37.500], ["M7", 407.080, 62.500], ["M7", 407.080, 87.500],
-  ["M7", 407.080, 112.500], ["M7", 407.080, 137.500], ["M7", 407.080, 162.500],
-  ["M7", 407.080, 187.500], ["M7", 432.080, 137.500], ["M7", 432.080, 162.500],
-  ["M7", 432.080, 187.500], ["M7", 457.080, 137.500], ["M7", 457.080, 162.500],
-  ["M7", 457.080, 187.500], ["M7", 482.080, 137.500], ["M7", 482.080, 162.500],
-  ["M7", 482.080, 187.500], ["M7", 507.080, 137.500], ["M7", 507.080, 162.500],
-  ["M7", 507.080, 187.500],
-]
+macro_mw.pair_slice = 35.0
+macro_mw.far_echo = 31.9

@@ -74,4 +74,100 @@ if {$supply_style ne "partition"} {
   foreach band $bands {
     odb::dbObstruction_destroy $band
   }
+
+  # Centre straps. The partitions' M5 straps reach the top at their pins alone, and the
+  # static drop analysis loads each partition at the middle of every pin, so a pair of M6
+  # straps crosses each partition's middle, joined to its M5 pins below and to the M7 straps
+  # above by the vias that the grid already uses at those crossings.
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set m5 [$tech findLayer M5]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set width [expr {round(0.544 * $dbu)}]
+  set gap [expr {round($centre_strap_gap * $dbu)}]
+
+  # Find the grid's vias for M5 pin to M6 strap and M6 to M7 strap
+  set via_count {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [expr {[$sbox getBlockVia] ne "NULL" ? [$sbox getBlockVia] : [$sbox getTechVia]}]
+          dict incr via_count [list [[$via getBottomLayer] getName] [$via getName] $via]
+        }
+      }
+    }
+  }
+  foreach bottom {M5 M6} {
+    set best 0
+    dict for {key count} $via_count {
+      lassign $key layer name via
+      if {$layer eq $bottom && $count > $best} {
+        set best $count
+        set centre_via($bottom) $via
+      }
+    }
+    if {$best == 0} {
+      error "no grid via from $bottom to the layer above"
+    }
+  }
+
+  set centre_vias 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $partitions} {
+      continue
+    }
+    set box [$inst getBBox]
+    set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach net_name {VDD VSS} {
+      set net [$block findNet $net_name]
+      set swire [lindex [$net getSWires] 0]
+      if {$net_name eq "VDD"} {
+        set y0 [expr {$middle - $gap / 2 - $width}]
+      } else {
+        set y0 [expr {$middle + $gap / 2}]
+      }
+      set y1 [expr {$y0 + $width}]
+      set strap_y [expr {($y0 + $y1) / 2}]
+      odb::dbSBox_create $swire $m6 [$box xMin] $y0 [$box xMax] $y1 STRIPE
+
+      # Vias down to the partition's M5 pins of the net
+      set origin_x [$box xMin]
+      set origin_y [$box yMin]
+      foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getName] ne $net_name} {
+          continue
+        }
+        foreach mpin [$mterm getMPins] {
+          foreach geometry [$mpin getGeometry] {
+            if {[$geometry getTechLayer] ne $m5} {
+              continue
+            }
+            if {[$geometry yMin] + $origin_y > $y0 || [$geometry yMax] + $origin_y < $y1} {
+              continue
+            }
+            set pin_x [expr {$origin_x + ([$geometry xMin] + [$geometry xMax]) / 2}]
+            odb::dbSBox_create $swire $centre_via(M5) $pin_x $strap_y STRIPE
+            incr centre_vias
+          }
+        }
+      }
+
+      # Vias up to the net's M7 straps over the partition
+      foreach strap_wire [$net getSWires] {
+        foreach sbox [$strap_wire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $m7} {
+            continue
+          }
+          if {[$sbox xMin] < [$box xMin] || [$sbox xMax] > [$box xMax] || [$sbox yMin] > $y0 || [$sbox yMax] < $y1} {
+            continue
+          }
+          odb::dbSBox_create $swire $centre_via(M6) [expr {([$sbox xMin] + [$sbox xMax]) / 2}] $strap_y STRIPE
+          incr centre_vias
+        }
+      }
+    }
+  }
+  puts "Centre straps over [llength $partitions] partition masters, $centre_vias vias"
 }

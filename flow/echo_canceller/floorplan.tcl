@@ -173,3 +173,25 @@ foreach row [$block getRows] {
     incr piece
   }
 }
+
+# Fence the loop-delay meter into the top logic region, beside the keep-out and level with the
+# south slices, near the ADC and DAC pins and the clock entry. Buffers that repair adds join no
+# group.
+set region_box [list [expr {[lindex $keep_out_box 0] - $keep_out_gap - $meter_region_width}] $south_y \
+                     [expr {[lindex $keep_out_box 0] - $keep_out_gap}] [expr {$south_y + $meter_region_height}]]
+set region [odb::dbRegion_create $block meter_region]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region {*}[lmap value $region_box {expr {round($value * $dbu)}}]
+set group [odb::dbGroup_create $region meter_group]
+set fenced 0
+foreach inst [$block getInsts] {
+  if {[string match "u_loop_delay_meter.*" [$inst getName]]} {
+    $group addInst $inst
+    incr fenced
+  }
+}
+if {$fenced == 0} {
+  error "no loop-delay meter cells to fence"
+}
+puts [format "Meter region: %d cells in %.2f x %.2f um at %.2f, %.2f" $fenced $meter_region_width \
+  $meter_region_height [lindex $region_box 0] [lindex $region_box 1]]

@@ -17,6 +17,8 @@ set edge_margin 6.0
 set keep_out_gap 2.16
 set core_margin 1.08
 set macro_halo {1.08 1.08}
+set meter_region_width 43.2
+set meter_region_height 43.2
 set pin_layers {M4 M5}
 
 # Taps and fill
@@ -24,14 +26,16 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
-# Supply on M6 and M7, with M5 straps for the top's own cells between the partitions.
-# M7 straps of each net stand 25 um apart, for feed points 25 um apart.
+# Supply on M6 and M7, with M5 straps for the top's own cells between the partitions. M7
+# straps of each net stand 4 um apart, and the chip's grid feeds each of them every 25 um.
+# The M6 straps are placed clear of the centre straps (see the power grid).
 set supply_style top
 set supply_strap {
   M5 {width 0.216 spacing 0.216 pitch 10.8 offset 2.7}
-  M6 {width 0.544 spacing 0.544 pitch 10.8 offset 2.0}
-  M7 {width 0.544 spacing 11.956 pitch 25.0 offset 6.0}
+  M6 {width 0.544 spacing 0.544 pitch 5.4 offset 2.02}
+  M7 {width 0.544 spacing 1.456 pitch 4.0 offset 6.0}
 }
+set centre_strap_gap 0.3
 
 # Routing
 set signal_layers {M2 M7}
