@@ -669,9 +669,28 @@ pair. At its cell area alone it would be 162.4 um wide, so it ends slightly unde
 Power grid
 ~~~~~~~~~~
 
-The partitions carry supply on M1 to M5 and present their M5 straps as supply pins. The top
-carries supply on M6 and M7 and joins the partitions' M5 straps from M6, with the straps kept
-1.5 um off the partitions' north and south edges to clear their pin vias. The chip's grid above
-the block is modelled by feed points 25 um apart along each M7 strap, with the straps of each rail
-25 um apart. The static drop is shared as 1% in each partition and 2% in the top; the slice
-measured 0.94% at 88 mW (66.5 mW of it in the macros).
+The partitions carry supply on M1 to M5 and present their M5 straps (0.216 um every 5.4 um for
+each rail) as supply pins. The grid's M4 to M5 vias on the memories' supply bars have pads
+widened to 0.504 um along the bar, so that a pad seen without the memory's own metal is no
+narrow M4 shape.
+
+The top carries supply on M6 and M7 and joins the partitions' M5 straps from M6, with the
+straps kept 1.5 um off the partitions' north and south edges to clear their pin vias. The M6
+straps of each rail stand 5.4 um apart and the M7 straps 4 um apart, both 0.544 um wide, the
+widest that the layers allow. A pair of M6 straps, 0.3 um apart, also crosses the middle of
+each partition. The static drop analysis loads a hardened partition at the midpoint of each of
+its M5 pins. In the first top layout the nearest M6 strap crossed the slices 3.9 um from that
+midpoint, and those 3.9 um of 0.216 um pin dropped about 29 mV of the 55 mV measured. The
+centre pair puts a via within 0.45 um of every midpoint.
+
+The chip's grid above the block is modelled by feed straps that cross it every 25 um, from
+y = 12.5 um, and feed each M7 strap where they cross it (scripts/power_sources.py writes the
+points from the floorplan). The static drop is shared as 1% in each partition and 2% in the top.
+
+The requirements set the static drop with each 64x64 memory at 1.5 mW and each 256x32 memory
+at 0.8 mW. The partitions' own analyses add those figures to what the memories' Liberty views
+draw in the workload (5.9 mW for each 64x64 memory and 3.0 mW for each 256x32 memory), so they
+load the memories about five times over; the slice measured 0.94% at 88 mW, 66.5 mW of it in
+the memories. The top's analysis loads each partition with its own run's power less the
+memories' Liberty share, so that every memory counts at the required figure: 35.0 mW for a
+slice and 31.9 mW for the far-echo partition.

@@ -16,6 +16,8 @@ SLVT_SHARE_PCT = 35.0
 UTILIZATION_PCT = {"pair_slice": 52.0, "far_echo": 53.0}
 UTILIZATION_TOLERANCE = 2.0
 CHANNEL_UM = 12.0
+METER_PREFIX = "u_loop_delay_meter."
+METER_SHARE = 0.95
 TOP_LAYER = {"pair_slice": 5, "far_echo": 5, TOP: 7}
 IR_SHARE_PCT = {"pair_slice": 1.0, "far_echo": 1.0, TOP: 2.0}
 IR_TOTAL_PCT = 3.0
@@ -253,11 +255,17 @@ def main():
         regions = dict(boxes)
         for index, rect in enumerate(keepouts):
             regions[f"keep-out {index}"] = rect
-        top_cells = [placed_box(component, sizes, units) for component in design["components"]
-                     if component[1] not in PARTITIONS and not PHYSICAL.match(component[1])
-                     and not component[1].startswith("TAPCELL")]
+        top_components = [component for component in design["components"]
+                          if component[1] not in PARTITIONS and not PHYSICAL.match(component[1])
+                          and not component[1].startswith("TAPCELL")]
+        top_cells = [placed_box(component, sizes, units) for component in top_components]
         top_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in top_cells)
+        meter_cells = [placed_box(component, sizes, units) for component in top_components
+                       if component[0].startswith(METER_PREFIX)]
+        if not meter_cells:
+            raise CheckError(f"no cell named {METER_PREFIX}* in the top DEF")
         names = sorted(regions)
+        wide = []
         for index, first in enumerate(names):
             for second in names[index + 1:]:
                 if first.startswith("keep-out") and second.startswith("keep-out"):
@@ -270,17 +278,33 @@ def main():
                     continue
                 if width <= CHANNEL_UM:
                     judge(f"channel {first} to {second}", f"{width:.2f} um (at most {CHANNEL_UM:.0f})", "PASS")
-                    continue
-
-                # A wide gap that holds most of the top's own cell area is its logic region, not a channel
-                inside = sum((box[2] - box[0]) * (box[3] - box[1]) for box in top_cells
-                             if box[0] >= space[0] and box[2] <= space[2] and box[1] >= space[1] and box[3] <= space[3])
-                if inside > 0.5 * top_area:
-                    judge(f"logic region {first} to {second}",
-                          f"{width:.2f} um, holds {100 * inside / top_area:.0f}% of the top's cell area", "PASS")
                 else:
-                    judge(f"channel {first} to {second}", f"{width:.2f} um (at most {CHANNEL_UM:.0f}), holds "
-                          f"{100 * inside / top_area:.1f}% of the top's cell area", "FAIL")
+                    wide.append((first, second, width, space))
+
+        # A wide gap is the top logic region if it holds the loop-delay meter, which the plan places
+        # there, or if it opens onto that gap; any other wide gap is a channel over the limit
+        def area_inside(boxes, space):
+            return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes
+                       if box[0] >= space[0] and box[2] <= space[2] and box[1] >= space[1] and box[3] <= space[3])
+
+        def touches(box, other):
+            return min(box[2], other[2]) >= max(box[0], other[0]) and min(box[3], other[3]) >= max(box[1], other[1])
+
+        meter_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in meter_cells)
+        logic_spaces = [space for _, _, _, space in wide if area_inside(meter_cells, space) >= METER_SHARE * meter_area]
+        for first, second, width, space in wide:
+            meter_share = area_inside(meter_cells, space) / meter_area
+            top_share = area_inside(top_cells, space) / top_area
+            figures = (f"holds {100 * meter_share:.0f}% of the loop-delay meter's named cells and "
+                       f"{100 * top_share:.1f}% of the top's cell area")
+            if meter_share >= METER_SHARE:
+                judge(f"logic region {first} to {second}",
+                      f"{width:.2f} um, {figures} (at least {100 * METER_SHARE:.0f}% of the meter)", "PASS")
+            elif any(touches(space, logic) for logic in logic_spaces):
+                judge(f"logic region {first} to {second}",
+                      f"{width:.2f} um, opens onto the gap that holds the meter, {figures}", "PASS")
+            else:
+                judge(f"channel {first} to {second}", f"{width:.2f} um (at most {CHANNEL_UM:.0f}), {figures}", "FAIL")
 
         # Routing layers
         for level in LEVELS:
