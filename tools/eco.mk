@@ -1,0 +1,127 @@
+# Late change on the routed pair slice
+
+ECO_PATCH := eco/late_change.patch
+ECO_RTL := build/eco/rtl
+ECO_SYNTH := build/eco/synth
+ECO_LAYOUT := build/pair_slice_eco
+ECO_BASE := build/pair_slice
+ECO_BASE_RTL := $(sort $(wildcard rtl/*.sv rtl/models/*.sv))
+ECO_SOURCES = $(sort $(shell find $(ECO_RTL) -maxdepth 1 -name '*.sv'))
+
+# The base layout is an input here and is never remade by these targets, since the change
+# must start from the frozen base database. Build it first with make gds-pair_slice.
+ECO_BASE_FILES := $(ECO_BASE)/synth.v $(ECO_BASE)/synth.sdc $(ECO_BASE)/routed.odb
+
+# Settings of both router sessions: the base level, its constraints, the change's own folder
+eco_stage_settings = --setting THREADS=$(THREADS) --setting SEED=$(SEED) --setting PNR=$(PNR_VERSION)
+eco_stage_environment = env LEVEL=pair_slice BUILD_DIR=$(ECO_LAYOUT) FLOW_SDC=$(ECO_BASE)/synth.sdc
+
+.PHONY: eco eco-rtl eco-test synth-eco eco-cells eco-route eco-equivalence eco-base
+
+eco-base:
+	@for file in $(ECO_BASE_FILES); do \
+	  test -f $$file || { echo "eco: no $$file, run make gds-pair_slice first"; exit 1; }; \
+	done
+
+# Patched copy of the RTL
+eco-rtl: $(ECO_RTL)/patched.stamp
+
+$(ECO_RTL)/patched.stamp: $(ECO_PATCH) $(ECO_BASE_RTL)
+	@echo "eco: applying $(ECO_PATCH) to a copy of rtl/"
+	@rm -rf $(ECO_RTL)
+	@mkdir -p $(dir $(ECO_RTL))
+	@cp -r rtl $(ECO_RTL)
+	@patch -p1 --forward --batch --no-backup-if-mismatch -d $(dir $(ECO_RTL)) < $(ECO_PATCH)
+	@touch $@
+
+# Testbench of the change on the patched copy
+eco-test: eco-rtl
+	@mkdir -p build/eco/test
+	@verilator $(BENCH_VERILATOR_FLAGS) --top-module late_change_tb --Mdir build/eco/test/obj_dir \
+	  -o late_change_tb $(patsubst rtl/%,$(ECO_RTL)/%,$(BENCH_RTL)) tb/ring_controller.sv eco/late_change_tb.sv \
+	  > build/eco/test/build.log 2>&1 || { tail -n 20 build/eco/test/build.log; exit 1; }
+	@build/eco/test/obj_dir/late_change_tb > build/eco/test/run.log 2>&1; \
+	  last=$$(grep -v '^- ' build/eco/test/run.log | tail -n 1); \
+	  failure=$$(grep -m 1 'BENCH FAIL' build/eco/test/run.log); \
+	  echo "eco-test: $${failure:-$$last}, log in build/eco/test/run.log"; \
+	  [ "$$last" = "BENCH PASS" ] && [ -z "$$failure" ]
+
+# Synthesis of the patched slice with the recipe of the base
+synth-eco: $(ECO_SYNTH)/synth.v
+
+$(ECO_SYNTH)/synth.v: $(ECO_RTL)/patched.stamp tools/synth.tcl constraints/pair_slice.sdc constraints/pair_slice.func.sdc
+	@mkdir -p $(@D)
+	@echo "synth: pair_slice from $(words $(ECO_SOURCES)) patched RTL files"
+	@rm -rf $(@D)/stages
+	@SYNTH_TOP=pair_slice SYNTH_RESULTS=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_CELL_LIBS="$(strip $(SYNTH_CELL_LIBS))" \
+	  SYNTH_MACRO_LIBS="$(strip $(SYNTH_MACRO_LIBS) $(SYNTH_EXTRA_LIBS_pair_slice))" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_pair_slice)" \
+	  SYNTH_SOURCES="$(ECO_SOURCES)" SYNTH_SDC=constraints/pair_slice.func.sdc \
+	  gatesyn tools/synth.tcl > $(@D)/synth.log 2>&1 \
+	  || { tail -n 30 $(@D)/synth.log; echo "synth: patched pair_slice failed, see $(@D)/synth.log"; exit 1; }
+	@grep -E '^(SYNTH|Note: \[FLOW-040\])' $(@D)/synth.log
+
+# List of the cells that the change adds
+eco-cells: eco-base synth-eco
+	@python3 scripts/run_stage.py --name eco/cells --stamp build/eco/cells.stamp --log build/eco/logs/cells.log \
+	  --input eco/new_cells.py --input $(ECO_BASE)/synth.v --input $(ECO_SYNTH)/synth.v \
+	  --output build/eco/new_cells.txt \
+	  -- python3 eco/new_cells.py --base $(ECO_BASE)/synth.v --patched $(ECO_SYNTH)/synth.v \
+	  --output build/eco/new_cells.txt
+	@tail -n 1 build/eco/logs/cells.log
+
+# Change on the routed base database, as a stage of the flow
+eco-route: eco-cells
+	@python3 scripts/run_stage.py --name pair_slice_eco/eco --stamp $(ECO_LAYOUT)/eco.stamp \
+	  --log $(ECO_LAYOUT)/logs/eco.log \
+	  $(foreach file,$(call shared_scripts,pair_slice) flow/pair_slice/clock.tcl eco/pair_slice_eco.tcl \
+	    $(call constraint_files,pair_slice) $(ECO_BASE)/routed.odb build/eco/new_cells.txt,--input $(file)) \
+	  $(foreach file,routed.odb routed.def routed.v scan_chains.txt,--output $(ECO_LAYOUT)/$(file)) \
+	  $(eco_stage_settings) \
+	  -- $(eco_stage_environment) ECO_START=$(ECO_BASE)/routed.odb ECO_CELLS=build/eco/new_cells.txt \
+	  $(PNR) eco/pair_slice_eco.tcl
+	@grep -E '^eco: ([0-9]+ (cells created|new cells placed|nets routed)|chain |[a-z]+ update )' $(ECO_LAYOUT)/logs/eco.log
+
+# Fill, final netlist, parasitics and the merged GDS of the revision
+eco: eco-route
+	@python3 scripts/run_stage.py --name pair_slice_eco/finish --stamp $(ECO_LAYOUT)/finish.stamp \
+	  --log $(ECO_LAYOUT)/logs/finish.log \
+	  $(foreach file,$(call flow_files,pair_slice,finish) $(call constraint_files,pair_slice) \
+	    $(ECO_LAYOUT)/routed.odb,--input $(file)) \
+	  $(foreach file,final.odb final.def final.v final.sdc,--output $(ECO_LAYOUT)/$(file)) \
+	  $(eco_stage_settings) \
+	  -- $(eco_stage_environment) $(PNR) flow/common/finish.tcl
+	@python3 scripts/run_stage.py --name pair_slice_eco/gds --stamp $(ECO_LAYOUT)/gds.stamp \
+	  --log $(ECO_LAYOUT)/logs/gds.log \
+	  --input scripts/merge_gds.py --input $(ECO_LAYOUT)/final.def --output $(ECO_LAYOUT)/final.gds \
+	  -- python3 scripts/merge_gds.py --def $(ECO_LAYOUT)/final.def --output $(ECO_LAYOUT)/final.gds
+
+# Equivalence of the revision's final netlist with the patched RTL, with the hints of the
+# patched synthesis. The rule of eqcheck.mk takes its RTL and hints from the base level.
+ECO_EQCHECK_DIR = $(realpath build)/pair_slice_eco/equivalence
+ECO_EQCHECK_CLOCKS = $(subst $(space),$(comma)$(space),$(foreach clock,$(EQCHECK_CLOCKS_pair_slice),'$(clock)'))
+ECO_EQCHECK_CONTROL_RULE = $(if $(word 2,$(EQCHECK_CLOCKS_pair_slice)),off,on)
+
+eco-equivalence: eco
+	@echo "eqcheck: pair_slice, $(ECO_LAYOUT)/final.v against the patched RTL"
+	@rm -rf $(ECO_EQCHECK_DIR)
+	@mkdir -p $(ECO_EQCHECK_DIR)/in
+	@gatesyn ref --top pair_slice $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
+	  --remove-port scan_out --findings $(ECO_EQCHECK_DIR)/in/ref.findings \
+	  -o $(ECO_EQCHECK_DIR)/in/ref.v $(ECO_SOURCES) > $(ECO_EQCHECK_DIR)/ref.log 2>&1 \
+	  || { tail -n 20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
+	@python3 tools/remove_ports.py $(ECO_LAYOUT)/final.v $(ECO_EQCHECK_DIR)/in/net.v pair_slice scan_out
+	@cp -r $(ECO_SYNTH)/stages $(ECO_EQCHECK_DIR)/in/stages
+	@golden_x=free; \
+	  if grep -qE '$(EQCHECK_X_FINDINGS)' $(ECO_EQCHECK_DIR)/in/ref.findings; then \
+	    golden_x=dont_care; \
+	    echo "eqcheck: the reference leaves values open, so its x may take any value:"; \
+	    grep -E '$(EQCHECK_X_FINDINGS)' $(ECO_EQCHECK_DIR)/in/ref.findings | sed 's/^/  /'; \
+	  fi; \
+	  sed -e "s|@TOP@|pair_slice|" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@CLOCKS@|$(ECO_EQCHECK_CLOCKS)|" \
+	  -e "s|@IGNORED@|$(EQCHECK_IGNORED_LIST)|" -e "s|@RESETS@|$(EQCHECK_RESETS_pair_slice)|" \
+	  -e "s|@RESET_CYCLES@|$(EQCHECK_RESET_CYCLES)|" -e "s|@CONTROL_RULE@|$(ECO_EQCHECK_CONTROL_RULE)|" \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" tools/eqcheck_job.yaml > $(ECO_EQCHECK_DIR)/job.yaml
+	@cd $(ECO_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
+	  grep -E 'Verdict' eqcheck.out; echo "eqcheck: exit $$status, log in $(ECO_EQCHECK_DIR)"; exit $$status
