@@ -93,7 +93,7 @@ $(ALL_LEVELS:%=picture-%): picture-%:
 	  $(foreach master,fakeregfile_64x64 fakeram7_256x32,--lef $(PLATFORM_DIR)/lef/$(master).lef) \
 	  $(if $(filter $*,$(TOP_LEVEL)),$(foreach partition,$(PARTITIONS),--lef $(BUILD)/$(partition)/views/$(partition).lef))
 
-.PHONY: help layout signoff $(foreach stage,floorplan place cts route gds picture signoff,$(ALL_LEVELS:%=$(stage)-%)) \
+.PHONY: help layout signoff $(foreach stage,floorplan place cts route gds picture signoff,$(ALL_LEVELS:%=$(stage)-%)) signoff-pair_slice_eco \
   $(PARTITIONS:%=views-%)
 layout: $(ALL_LEVELS:%=gds-%)
 
@@ -101,16 +101,23 @@ layout: $(ALL_LEVELS:%=gds-%)
 $(ALL_LEVELS:%=signoff-%): signoff-%:
 	signoff run -j $(THREADS) signoff/$*.toml
 
+# The late-change revision of the slice has a configuration of its own
+signoff-pair_slice_eco:
+	signoff run -j $(THREADS) signoff/pair_slice_eco.toml
+
 # Every level from synthesis to GDS, the partitions and their views ahead of the top, whose
 # synthesis reads those views. Sign-off then runs one level at a time, since a run can take
 # 20 GB or more, and every level is run before a failure is reported.
 signoff:
 	$(MAKE) --no-print-directory $(PARTITIONS:%=views-%)
 	$(MAKE) --no-print-directory gds-$(TOP_LEVEL)
-	@status=0; for level in $(ALL_LEVELS); do \
+	$(MAKE) --no-print-directory eco-equivalence
+	@status=0; for level in $(ALL_LEVELS) pair_slice_eco; do \
 	  echo "signoff: $$level"; \
 	  $(MAKE) --no-print-directory -j1 signoff-$$level || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 help:
 	@echo "make synth-LEVEL floorplan-LEVEL place-LEVEL cts-LEVEL route-LEVEL gds-LEVEL views-LEVEL picture-LEVEL signoff-LEVEL layout signoff"

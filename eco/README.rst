@@ -56,15 +56,10 @@ Files
    * - ``pair_slice_eco.tcl``
      - change on the routed pair slice database
 
-The RTL in ``rtl/`` stays as it is, so that the build of the base revision is unchanged. You
-apply the patch to a copy:
-
-.. code-block:: sh
-
-   mkdir -p build/eco
-   rm -rf build/eco/rtl
-   cp -r rtl build/eco/rtl
-   patch -p1 -d build/eco < eco/late_change.patch
+The RTL in ``rtl/`` stays as it is, so that the build of the base revision is unchanged.
+``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl`` and applies the patch to the copy. It
+does this again whenever the patch or a file in ``rtl/`` changes, and every target below
+starts from it. The make include of the change is in ``tools/``.
 
 Testbench
 ---------
@@ -99,20 +94,10 @@ In the mixed step the coarse words that hold are those of phase (1 - L' - 1) mod
 0 at the loop delay of 8 used here. The steps are 10 (coarse and truncation), 6 (fine) and
 4 (gain term), and each step adapts for 2,000 cycles.
 
-You build and run it against the base and the patched RTL:
-
-.. code-block:: sh
-
-   for name in base patched; do
-     copy=rtl
-     [ $name = patched ] && copy=build/eco/rtl
-     files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-       | sed "s#rtl/#$copy/#g")
-     verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module late_change_tb \
-       --Mdir build/eco/tb_$name -o late_change_tb $files $copy/models/*.sv \
-       tb/ring_controller.sv eco/late_change_tb.sv > build/eco/tb_$name.log 2>&1
-     build/eco/tb_$name/late_change_tb | grep BENCH
-   done
+``make eco-test`` builds it with the patched copy and runs it. The log is
+``build/eco/test/run.log``, and the target fails unless the last line is ``BENCH PASS``. It
+gives the second row below, and the other rows come from the same testbench built on other
+copies of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -141,28 +126,16 @@ aligned as in the table above. ``model/make_cases.py --revision 2`` writes the c
 second revision into ``tests/cases_rev2``, with the same files as ``tests/cases``. Without the
 option the script writes the base cases into ``tests/cases`` exactly as before.
 
-You run the project's testbench on the patched copy with the same build as ``make bench``,
-with the RTL paths moved to the copy. The four runs that have a case take the second
-revision's case with ``+case``:
+The design description of the revision, ``designs/pair_slice_eco.json``, names the patched
+copy and the project's testbench. Its twelve runs are those of the base, and the four runs
+that have a case take the second revision's case with ``+case``. You run them after
+``make eco-rtl`` with the sign-off configuration of the revision:
 
 .. code-block:: sh
 
-   python3 model/make_cases.py --revision 2
-   files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' \
-     | sed "s#rtl/#build/eco/rtl/#g")
-   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module echo_canceller_tb \
-     --Mdir build/eco/bench -o echo_canceller_tb $files build/eco/rtl/models/*.sv \
-     $(grep -v '^#' tb/bench.f) > build/eco/bench.log 2>&1
-   for run in workload converge core_reset ring_reset cadence fullscale far_window meter \
-       adapt_control registers coefficients adc_gaps; do
-     case=
-     [ -d tests/cases_rev2/$run ] && case=+case=tests/cases_rev2/$run
-     build/eco/bench/echo_canceller_tb +test=$run $case +period_ns=0.937 > build/eco/bench_$run.log 2>&1
-     printf '%-14s %s\n' $run "$(grep -v '^- ' build/eco/bench_$run.log | tail -1)"
-   done
+   signoff run signoff/pair_slice_eco.toml --only design,bench
 
-The same loop on the base build, or without ``+case``, gives the other columns of the
-table:
+The same runs on the base RTL, or without ``+case``, give the other columns of the table:
 
 .. list-table::
    :header-rows: 1
@@ -214,10 +187,10 @@ give the same outcome in the four-state simulator of ``tools/sim.mk``.
 Cells
 -----
 
-The patched pair slice was synthesized with the recipe of ``build/pair_slice/synth.v`` in
-``tools/synth.mk``, with ``SYNTH_SOURCES`` set to the files of ``build/eco/rtl`` and
-``SYNTH_RESULTS`` set to ``build/eco/synth``. The base was synthesized again in the same way
-and gave a netlist identical to ``build/pair_slice/synth.v``.
+``make synth-eco`` synthesizes the patched copy into ``build/eco/synth`` with the recipe of
+the base netlist (the same libraries, barred cells, constraints and threads), and keeps the
+stages that the equivalence check takes as hints. The base was synthesized again in the same
+way and gave a netlist identical to ``build/pair_slice/synth.v``.
 
 .. list-table::
    :header-rows: 1
@@ -276,28 +249,22 @@ Change on the routed database
 
 ``new_cells.py`` lists the new registers of the patched netlist and the gates of their inputs,
 back to ports and to registers that the base netlist also holds, which keep their names.
-Buffers are left out. It adds three lines for the update conditions:
+Buffers are left out. It adds three lines for the update conditions. ``make eco-cells``
+writes the list to ``build/eco/new_cells.txt``.
 
-.. code-block:: sh
+``pair_slice_eco.tcl`` runs in the router as a stage of the flow, with the environment of the
+pair slice (``LEVEL=pair_slice``, its ``FLOW_SDC``, ``THREADS=4`` and the flow's ``SEED``) and
+three settings of its own: ``BUILD_DIR=build/pair_slice_eco``, ``ECO_START``, the routed base
+database ``build/pair_slice/routed.odb``, and ``ECO_CELLS``, the list. ``make eco`` runs the
+whole chain: the patched copy, its synthesis, the list, the script, the finishing stage of the
+flow on ``build/pair_slice_eco`` and the GDS merge into ``build/pair_slice_eco/final.gds``.
+Like the flow's stages, the script and the finishing stage run again only when the content
+of a file that they read has changed.
 
-   python3 eco/new_cells.py --base build/pair_slice/synth.v --patched build/eco/synth/synth.v \
-     --output build/eco/new_cells.txt
-
-``pair_slice_eco.tcl`` runs in the router like a flow stage, with the same environment
-(``LEVEL``, ``BUILD_DIR``, ``PLATFORM_DIR``, ``THREADS``, ``SEED``, ``FLOW_SDC``) and two
-settings of its own: ``ECO_START``, a copy of ``build/pair_slice/routed.odb``, and
-``ECO_CELLS``, the list. ``$PNR`` below is the router command that ``tools/pnr.mk`` sets.
-With ``BUILD_DIR=build/eco/pair_slice`` nothing is written into ``build/pair_slice``:
-
-.. code-block:: sh
-
-   mkdir -p build/eco/pair_slice
-   cp build/pair_slice/routed.odb build/eco/pair_slice/start.odb
-   export LEVEL=pair_slice BUILD_DIR=build/eco/pair_slice PLATFORM_DIR=$FLOW_HOME/platforms/asap7 \
-     THREADS=4 SEED=1 FLOW_SDC=build/pair_slice/synth.sdc
-   ECO_START=build/eco/pair_slice/start.odb ECO_CELLS=build/eco/new_cells.txt \
-     $PNR eco/pair_slice_eco.tcl > build/eco/pair_slice/eco.log
-   $PNR flow/common/finish.tcl > build/eco/pair_slice/finish.log
+The targets read the base layout and never remake it, so that the change always starts from
+the frozen base database, and nothing is written into ``build/pair_slice``. You build
+the base first with ``make gds-pair_slice``, and ``make eco`` stops if its netlist,
+constraints or routed database is missing.
 
 The script does these steps:
 
@@ -319,8 +286,8 @@ The script does these steps:
 9. Writes ``routed.odb``, ``routed.def`` and ``routed.v``.
 
 The finishing stage of the flow then fills the rows, extracts the wires and times the
-result. Two runs of the script gave the same database. On the routed trial of the base
-revision:
+result. Two runs of the script gave the same database. ``make eco`` on the current base
+layout gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -356,26 +323,35 @@ revision:
      - 0
      - 0
 
+The frozen check of sign-off finds the same 34 added cells and no start cell moved, removed
+or resized. It counts 93 nets whose wires differ from the start, against the 67 that the
+script routes again.
+
 Equivalence and sign-off
 ------------------------
 
-``routed.v`` was checked against the patched RTL in ``build/eco/rtl`` with the equivalence
-job of the equivalence make include in ``tools/``, run in ``build/eco`` with the hints of the patched synthesis. The
-two are equivalent, with ``scan_en`` held at 0 and the scan outputs removed as in the base
-check. Checked against the base RTL, the same netlist is not equivalent, and the first
-difference found is the write enable of macro 3.
+``make eco-equivalence`` checks ``build/pair_slice_eco/final.v`` against the patched RTL in
+``build/eco/rtl``, with the job of the base check and the hints of the patched synthesis. Its
+folder is ``build/pair_slice_eco/equivalence``. The two are equivalent, with ``scan_en``
+held at 0 and the scan outputs removed as in the base check. The fill cells of the final
+netlist are dropped as cells without logic. With ``ECO_SOURCES`` set to the files of
+``rtl/``, the same target finds the netlist not equivalent to the base RTL, and the first
+difference is the write enable of macro 3.
 
-The revision is signed off with a configuration of its own, which keeps the limits of the
-pair slice and freezes the base layout except for the new cells. Its ``[frozen]`` table
-should hold:
+The revision is signed off with ``signoff/pair_slice_eco.toml``, a variant of the pair slice
+(``pair_slice-eco``). It includes the limits of the pair slice, takes the design description
+``designs/pair_slice_eco.json`` and the files of ``build/eco/synth`` and
+``build/pair_slice_eco``, and freezes the base layout:
 
 .. code-block:: toml
 
    [frozen]
    start = "build/pair_slice/routed.def"
    keep = ["clock_tree", "pins", "pin_order", "outline", "placement"]
-   except = ["u_coefficient_update.*_clip*", "u_output_stage.rx_clip*", "eco*"]
-   reason = "the late change adds six flops on existing clock leaves and 28 gates"
+   except = ["u_coefficient_update.*_clip*", "u_output_stage.rx_clip*"]
+
+Only the six new flops need an exception, as new sinks of the clock tree. The added gates
+change no item that is kept.
 
 What stays frozen
 -----------------
@@ -402,11 +378,9 @@ What stays frozen
 Open items
 ----------
 
-- The reference model and the cases of ``workload``, ``fullscale`` and ``adc_gaps`` describe
-  the base revision.
 - Eight gates of the ``error_delay`` decode are copied from the patched netlist, where the
   base layout already has an equal decode. Reusing it would save them.
-- A make target that applies the patch, builds the test and runs the script belongs in
-  ``tools/``, and the sign-off configuration in ``signoff/``. Until then the figures above
-  come from the flow's own final report, and sign-off has not been run on the change.
+- The whole sign-off of ``signoff/pair_slice_eco.toml`` has not been run yet. Its lock,
+  design, bench, structure and frozen checks pass, so timing, layout, equivalence and the
+  decks of the revision rest on the flow's own final report and on ``make eco-equivalence``.
 - No scan shift simulation has been run through the new order of chain 1.

@@ -186,7 +186,8 @@ foreach gate $gates {
     connect_pin $inst Y $update_net
   } else {
     set invert [odb::dbInst_create $block [$db findMaster INVx1_ASAP7_75t_R] eco_${group}_clip]
-    set clip_true [odb::dbNet_create $block eco_${group}_clip]
+    # Name the net apart from the inverter, since a netlist reader refuses a cell and a wire of one name
+    set clip_true [odb::dbNet_create $block eco_${group}_clipped]
     connect_pin $invert A $clip_net
     connect_pin $invert Y $clip_true
     $invert setLocation $x $y
