@@ -38,6 +38,8 @@ Case files
 ----------
 
 Each case is a folder under ``tests/cases``, made by ``model/make_cases.py`` and committed with it.
+The late-change revision of the slice has its own expected outputs in ``tests/cases_rev2``
+(``make_cases.py --revision 2``), and its bench runs name them with ``+case=``.
 Every file is read by ``$readmemh`` as a flat list of 32-bit two's complement words, one or more
 a line.
 

@@ -255,7 +255,7 @@ def analyse(chains, streams, responses, label):
 
 
 def run_level(args, level, work, partition_chains):
-    netlist = os.path.join(args.build, level, "final.v")
+    netlist = args.netlist.get(level, os.path.join(args.build, level, "final.v"))
     chains = read_chains(args.chains.get(level, os.path.join(args.build, level, "scan_chains.txt")))
     ports = read_ports(netlist, level)
     say(f"{level}: {len(chains)} chains, {sum(len(c['cells']) for c in chains.values())} flops")
@@ -335,10 +335,12 @@ def main():
     parser.add_argument("--liberty-reader", required=True)
     parser.add_argument("--model", action="append", default=[], help="extra simulation model")
     parser.add_argument("--chains", action="append", default=[], help="LEVEL=FILE in place of the built chain list")
+    parser.add_argument("--netlist", action="append", default=[], help="LEVEL=FILE in place of the final netlist")
     parser.add_argument("--levels", default="pair_slice,far_echo,echo_canceller")
     parser.add_argument("--threads", type=int, default=2)
     args = parser.parse_args()
     args.chains = dict(item.split("=", 1) for item in args.chains)
+    args.netlist = dict(item.split("=", 1) for item in args.netlist)
     os.makedirs(args.out, exist_ok=True)
 
     results = []
