@@ -7,12 +7,12 @@ CHECK_YOSYS ?= yosys
 CHECK_STA ?= sta
 CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 
-.PHONY: own-checks scan-shift xcheck flat-timing check-targets
+.PHONY: own-checks scan-shift scan-shift-eco xcheck flat-timing check-targets
 
 # Run every check, so that one failure does not hide the others, and fail at the end
 own-checks:
 	@status=0; \
-	for check in scan-shift xcheck flat-timing check-targets; do \
+	for check in scan-shift scan-shift-eco xcheck flat-timing check-targets; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
@@ -21,6 +21,14 @@ own-checks:
 scan-shift:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/scan_shift.py --build $(BUILD) --out $(CHECKS_DIR)/scan_shift --threads $(CHECK_THREADS) \
+	  --simulator $(CHECK_VERILATOR) --liberty-reader $(CHECK_YOSYS) $(addprefix --model ,$(CHECK_MODELS))
+
+# Scan shift through the chains of the late-change revision of the slice
+scan-shift-eco:
+	@mkdir -p $(CHECKS_DIR)/eco
+	python3 scripts/scan_shift.py --build $(BUILD) --out $(CHECKS_DIR)/eco/scan_shift --threads $(CHECK_THREADS) \
+	  --levels pair_slice --netlist pair_slice=$(BUILD)/pair_slice_eco/final.v \
+	  --chains pair_slice=$(BUILD)/pair_slice_eco/scan_chains.txt \
 	  --simulator $(CHECK_VERILATOR) --liberty-reader $(CHECK_YOSYS) $(addprefix --model ,$(CHECK_MODELS))
 
 # Four-state reset check of the RTL top in Poppy, which starts every register unknown
