@@ -2,19 +2,19 @@ name,figure,value
 echo_canceller,bench_cycles,8000
 echo_canceller,bench_pair_samples_per_cycle,1
 echo_canceller,bench_symbol_to_dac_cycles,5
-echo_canceller,cell_area_um2,2615.7
+echo_canceller,cell_area_um2,2630.74
 echo_canceller,core_area_um2,110425
 echo_canceller,die_area_um2,112021
 echo_canceller,excepted_endpoints,1272
 echo_canceller,exceptions,14
-echo_canceller,hold_slack_ns,0.02036
+echo_canceller,hold_slack_ns,0.024718
 echo_canceller,max_delays_ns,10.937
 echo_canceller,period_ns,0.937
-echo_canceller,power_mw,448.869
-echo_canceller,setup_slack_ns,0.089007
+echo_canceller,power_mw,177.697
+echo_canceller,setup_slack_ns,0.08209
 echo_canceller,synth_cells,11522
 echo_canceller,timed_endpoints,11142
-echo_canceller,wire_length_um,205165
+echo_canceller,wire_length_um,214255
 far_echo,bench_cycles,8000
 far_echo,bench_pair_samples_per_cycle,1
 far_echo,bench_symbol_to_dac_cycles,5

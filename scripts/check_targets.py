@@ -282,13 +282,15 @@ def main():
                     wide.append((first, second, width, space))
 
         # A wide gap is the top logic region if it holds the loop-delay meter, which the plan places
-        # there, or if it opens onto that gap; any other wide gap is a channel over the limit
+        # there, or if it forms one open area with that gap; any other wide gap is a channel over the limit
         def area_inside(boxes, space):
             return sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes
                        if box[0] >= space[0] and box[2] <= space[2] and box[1] >= space[1] and box[3] <= space[3])
 
-        def touches(box, other):
-            return min(box[2], other[2]) >= max(box[0], other[0]) and min(box[3], other[3]) >= max(box[1], other[1])
+        def joined(box, other):
+            # One open area: the box around both gaps overlaps no partition and no keep-out
+            around = [min(box[0], other[0]), min(box[1], other[1]), max(box[2], other[2]), max(box[3], other[3])]
+            return not any(intersects(around, regions[name]) for name in names)
 
         meter_area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in meter_cells)
         logic_spaces = [space for _, _, _, space in wide if area_inside(meter_cells, space) >= METER_SHARE * meter_area]
@@ -300,9 +302,9 @@ def main():
             if meter_share >= METER_SHARE:
                 judge(f"logic region {first} to {second}",
                       f"{width:.2f} um, {figures} (at least {100 * METER_SHARE:.0f}% of the meter)", "PASS")
-            elif any(touches(space, logic) for logic in logic_spaces):
+            elif any(joined(space, logic) for logic in logic_spaces):
                 judge(f"logic region {first} to {second}",
-                      f"{width:.2f} um, opens onto the gap that holds the meter, {figures}", "PASS")
+                      f"{width:.2f} um, one open area with the gap that holds the meter, {figures}", "PASS")
             else:
                 judge(f"channel {first} to {second}", f"{width:.2f} um (at most {CHANNEL_UM:.0f}), {figures}", "FAIL")
 
