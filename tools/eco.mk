@@ -16,7 +16,7 @@ ECO_BASE_FILES := $(ECO_BASE)/synth.v $(ECO_BASE)/synth.sdc $(ECO_BASE)/routed.o
 eco_stage_settings = --setting THREADS=$(THREADS) --setting SEED=$(SEED) --setting PNR=$(PNR_VERSION)
 eco_stage_environment = env LEVEL=pair_slice BUILD_DIR=$(ECO_LAYOUT) FLOW_SDC=$(ECO_BASE)/synth.sdc
 
-.PHONY: eco eco-rtl eco-test synth-eco eco-cells eco-route eco-equivalence eco-base
+.PHONY: eco eco-rtl eco-test synth-eco eco-cells eco-golden eco-route eco-equivalence eco-base
 
 eco-base:
 	@for file in $(ECO_BASE_FILES); do \
@@ -71,6 +71,18 @@ eco-cells: eco-base synth-eco
 	  --output build/eco/new_cells.txt
 	@tail -n 1 build/eco/logs/cells.log
 
+# The same change on the base synthesized netlist: the revision's reference netlist, which
+# keeps the base synthesis's structure where the RTL did not change
+eco-golden: eco-cells
+	@python3 scripts/run_stage.py --name eco/golden --stamp build/eco/golden/golden.stamp \
+	  --log build/eco/golden/logs/golden.log \
+	  $(foreach file,$(call shared_scripts,pair_slice) flow/pair_slice/clock.tcl eco/pair_slice_eco.tcl \
+	    $(call constraint_files,pair_slice) $(ECO_BASE)/synth.v build/eco/new_cells.txt,--input $(file)) \
+	  --output build/eco/golden/golden.v $(eco_stage_settings) \
+	  -- env LEVEL=pair_slice BUILD_DIR=build/eco/golden FLOW_SDC=$(ECO_BASE)/synth.sdc \
+	  ECO_NETLIST=$(ECO_BASE)/synth.v ECO_CELLS=build/eco/new_cells.txt $(PNR) eco/pair_slice_eco.tcl
+	@grep -E '^eco: [0-9]+ cells added' build/eco/golden/logs/golden.log
+
 # Change on the routed base database, as a stage of the flow
 eco-route: eco-cells
 	@python3 scripts/run_stage.py --name pair_slice_eco/eco --stamp $(ECO_LAYOUT)/eco.stamp \
@@ -99,19 +111,20 @@ eco: eco-route
 
 # Equivalence of the revision's final netlist with the patched RTL, with the hints of the
 # patched synthesis. The rule of eqcheck.mk takes its RTL and hints from the base level.
-ECO_EQCHECK_DIR = $(realpath build)/pair_slice_eco/equivalence
+ECO_EQUIV_NETLIST ?= $(ECO_LAYOUT)/final.v
+ECO_EQCHECK_DIR = $(realpath build)/pair_slice_eco/equivalence_$(basename $(notdir $(ECO_EQUIV_NETLIST)))
 ECO_EQCHECK_CLOCKS = $(subst $(space),$(comma)$(space),$(foreach clock,$(EQCHECK_CLOCKS_pair_slice),'$(clock)'))
 ECO_EQCHECK_CONTROL_RULE = $(if $(word 2,$(EQCHECK_CLOCKS_pair_slice)),off,on)
 
 eco-equivalence: eco
-	@echo "eqcheck: pair_slice, $(ECO_LAYOUT)/final.v against the patched RTL"
+	@echo "eqcheck: pair_slice, $(ECO_EQUIV_NETLIST) against the patched RTL"
 	@rm -rf $(ECO_EQCHECK_DIR)
 	@mkdir -p $(ECO_EQCHECK_DIR)/in
 	@gatesyn ref --top pair_slice $(foreach lib,$(SYNTH_CELL_LIBS) $(SYNTH_MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(ECO_EQCHECK_DIR)/in/ref.findings \
 	  -o $(ECO_EQCHECK_DIR)/in/ref.v $(ECO_SOURCES) > $(ECO_EQCHECK_DIR)/ref.log 2>&1 \
 	  || { tail -n 20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
-	@python3 tools/remove_ports.py $(ECO_LAYOUT)/final.v $(ECO_EQCHECK_DIR)/in/net.v pair_slice scan_out
+	@python3 tools/remove_ports.py $(ECO_EQUIV_NETLIST) $(ECO_EQCHECK_DIR)/in/net.v pair_slice scan_out
 	@cp -r $(ECO_SYNTH)/stages $(ECO_EQCHECK_DIR)/in/stages
 	@golden_x=free; \
 	  if grep -qE '$(EQCHECK_X_FINDINGS)' $(ECO_EQCHECK_DIR)/in/ref.findings; then \
