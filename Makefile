@@ -111,7 +111,8 @@ signoff-pair_slice_eco:
 signoff:
 	$(MAKE) --no-print-directory $(PARTITIONS:%=views-%)
 	$(MAKE) --no-print-directory gds-$(TOP_LEVEL)
-	$(MAKE) --no-print-directory eco-equivalence
+	$(MAKE) --no-print-directory eco-golden eco-equivalence
+	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_NETLIST=build/eco/golden/golden.v
 	@status=0; for level in $(ALL_LEVELS) pair_slice_eco; do \
 	  echo "signoff: $$level"; \
 	  $(MAKE) --no-print-directory -j1 signoff-$$level || status=1; \

@@ -332,7 +332,7 @@ Equivalence and sign-off
 
 ``make eco-equivalence`` checks ``build/pair_slice_eco/final.v`` against the patched RTL in
 ``build/eco/rtl``, with the job of the base check and the hints of the patched synthesis. Its
-folder is ``build/pair_slice_eco/equivalence``. The two are equivalent, with ``scan_en``
+folder is ``build/pair_slice_eco/equivalence_final``. The two are equivalent, with ``scan_en``
 held at 0 and the scan outputs removed as in the base check. The fill cells of the final
 netlist are dropped as cells without logic. With ``ECO_SOURCES`` set to the files of
 ``rtl/``, the same target finds the netlist not equivalent to the base RTL, and the first

@@ -4,15 +4,26 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 source $flow_dir/common/procs.tcl
 source $flow_dir/$level/clock.tcl
 
+# With ECO_NETLIST the same change is made on the base synthesized netlist alone, which then
+# serves as the revision's reference netlist; nothing is placed or routed
+set golden [info exists ::env(ECO_NETLIST)]
 set db [ord::get_db]
-set start_db $::env(ECO_START)
-read_db $start_db
+if {$golden} {
+  set start_db $::env(ECO_NETLIST)
+  read_verilog $start_db
+  link_design $design
+} else {
+  set start_db $::env(ECO_START)
+  read_db $start_db
+}
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
 source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {!$golden} {
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+}
 puts "eco: read $start_db, [llength [$block getInsts]] cells"
 
 # Instance by netlist name, whose brackets the database keeps escaped
@@ -107,7 +118,9 @@ proc update_gate {register} {
 }
 
 # Track the edits for the incremental router
-global_route -start_incremental
+if {!$golden} {
+  global_route -start_incremental
+}
 
 # Read the list of new cells
 set touched_nets {}
@@ -151,7 +164,20 @@ while {[gets $list_file line] >= 0} {
 close $list_file
 puts "eco: [llength $new_insts] cells created from $cell_list"
 
-# Put each new flop on its neighbor's clock leaf, scan enable and chain, just ahead of it
+# Put each new flop on its neighbor's clock leaf, scan enable and chain, just ahead of it. The
+# synthesized netlist has no scan, so there the new flops' scan inputs are tied low.
+if {$golden} {
+  set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] eco_scan_tie]
+  set scan_low [odb::dbNet_create $block eco_scan_low]
+  [$tie findITerm L] connect $scan_low
+  foreach {inst anchor} $anchors {
+    connect_pin $inst CLK [[$anchor findITerm CLK] getNet]
+    connect_pin $inst SE $scan_low
+    connect_pin $inst SI $scan_low
+    puts "eco: [$inst getName] on [[[$anchor findITerm CLK] getNet] getName], scan inputs tied low"
+  }
+  set anchors {}
+}
 foreach {inst anchor} $anchors {
   foreach pin {CLK SE} {
     connect_pin $inst $pin [[$anchor findITerm $pin] getNet]
@@ -202,6 +228,13 @@ foreach gate $gates {
   lappend new_insts $inst
   lappend located $inst
   puts "eco: $group update [$update_net getName] from [$driver getName] ([[$driver getMaster] getName]) gated by [$clip_net getName]"
+}
+
+# Write the reference netlist and stop, in the netlist-only run
+if {$golden} {
+  write_verilog $build_dir/golden.v
+  puts "eco: [llength $new_insts] cells added to $start_db, written to $build_dir/golden.v"
+  exit
 }
 
 # Start the other new cells at the middle of the placed cells that they reach, in passes

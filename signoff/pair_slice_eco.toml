@@ -3,8 +3,12 @@ include = "signoff/pair_slice.limits.toml"
 name = "pair_slice-eco"
 design = "designs/pair_slice_eco.json"
 
+# The reference netlist is the base synthesized netlist with the change's script applied
+# (make eco-golden), proven equal to the patched RTL by make eco-equivalence. Against the
+# patched RTL synthesized afresh, whose adders came out in another structure, 43 registers of
+# the unchanged coarse replica stayed undecided in the equivalence check.
 [files]
-synth = "build/eco/synth/synth.v"
+synth = "build/eco/golden/golden.v"
 def = "build/pair_slice_eco/final.def"
 gds = "build/pair_slice_eco/final.gds"
 
