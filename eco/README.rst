@@ -338,10 +338,21 @@ netlist are dropped as cells without logic. With ``ECO_SOURCES`` set to the file
 ``rtl/``, the same target finds the netlist not equivalent to the base RTL, and the first
 difference is the write enable of macro 3.
 
+The revision's reference netlist is made by the same script, run with ``ECO_NETLIST`` on the
+base synthesized netlist alone (``make eco-golden``, ``build/eco/golden/golden.v``). It adds
+the same 34 cells, ties the new flops' scan inputs low since that netlist has no scan, and
+places and routes nothing. ``make eco-equivalence
+ECO_EQUIV_NETLIST=build/eco/golden/golden.v`` proves it equivalent to the patched RTL. It
+keeps the base synthesis's structure where the RTL did not change, so sign-off's equivalence
+check can pair the layout with it. Against the patched RTL synthesized afresh, whose adders came
+out in another structure, that check left 43 registers of the unchanged coarse replica
+undecided, and failed.
+
 The revision is signed off with ``signoff/pair_slice_eco.toml``, a variant of the pair slice
 (``pair_slice-eco``). It includes the limits of the pair slice, takes the design description
-``designs/pair_slice_eco.json`` and the files of ``build/eco/synth`` and
-``build/pair_slice_eco``, and freezes the base layout:
+``designs/pair_slice_eco.json``, the reference netlist and the files of
+``build/pair_slice_eco``, allows at most 200 cells added or moved, and freezes the base
+layout:
 
 .. code-block:: toml
 
@@ -375,12 +386,11 @@ What stays frozen
      - both chains keep their ports and their order. The six new flops join chain 1, whose
        inversion count changes with them.
 
+``make scan-shift-eco``, one of the project's own checks, shifts both chains of the revision in
+their new order through the final netlist, and passes.
+
 Open items
 ----------
 
 - Eight gates of the ``error_delay`` decode are copied from the patched netlist, where the
   base layout already has an equal decode. Reusing it would save them.
-- The whole sign-off of ``signoff/pair_slice_eco.toml`` has not been run yet. Its lock,
-  design, bench, structure and frozen checks pass, so timing, layout, equivalence and the
-  decks of the revision rest on the flow's own final report and on ``make eco-equivalence``.
-- No scan shift simulation has been run through the new order of chain 1.
