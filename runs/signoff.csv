@@ -45,3 +45,19 @@ pair_slice,setup_slack_ns,0.015345
 pair_slice,synth_cells,42827
 pair_slice,timed_endpoints,16960
 pair_slice,wire_length_um,390662
+pair_slice-eco,bench_cycles,8000
+pair_slice-eco,bench_pair_samples_per_cycle,1
+pair_slice-eco,bench_symbol_to_dac_cycles,5
+pair_slice-eco,cell_area_um2,6528.79
+pair_slice-eco,cells_added_or_moved,34
+pair_slice-eco,core_area_um2,14825.9
+pair_slice-eco,die_area_um2,15376
+pair_slice-eco,excepted_endpoints,0
+pair_slice-eco,exceptions,4
+pair_slice-eco,hold_slack_ns,0.020461
+pair_slice-eco,period_ns,0.937
+pair_slice-eco,power_mw,88.0803
+pair_slice-eco,setup_slack_ns,0.016024
+pair_slice-eco,synth_cells,42862
+pair_slice-eco,timed_endpoints,16984
+pair_slice-eco,wire_length_um,391112
