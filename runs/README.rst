@@ -142,3 +142,69 @@ final figures use extracted parasitics. A record that explains the run is linked
      -
      -
      - :doc:`r10-own-checks`
+   * - R12
+     - pair_slice, far_echo
+     - 6493495
+     - sign-off PASS
+     - +15.3 / +31.9
+     - 0
+     - +20.5 / +18.1
+     - none
+     - 0
+     - 6,524 / 5,107
+     - :doc:`r11-top-drc-and-ir`
+   * - R13
+     - echo_canceller
+     - dfced52
+     - sign-off (stale pending rows)
+     - +82.1
+     - 0
+     - +24.7
+     - none
+     - 0
+     - 2,631
+     - :doc:`r11-top-drc-and-ir`
+   * - R14
+     - echo_canceller
+     - e415823
+     - sign-off PASS
+     - +82.1
+     - 0
+     - +24.7
+     - none
+     - 0
+     - 2,631
+     - :doc:`r11-top-drc-and-ir`
+   * - R15
+     - pair_slice-eco
+     - b882b07
+     - sign-off (equivalence undecided)
+     - +16.0
+     - 0
+     - +20.5
+     - none
+     - 0
+     - 6,529
+     - :doc:`r11-top-drc-and-ir`
+   * - R16
+     - pair_slice-eco
+     - ac623be
+     - sign-off PASS
+     - +16.0
+     - 0
+     - +20.5
+     - none
+     - 0
+     - 6,529
+     - :doc:`r11-top-drc-and-ir`
+   * - R17
+     - all three, late change
+     - a36c16f
+     - own checks
+     - +20.1 (flat)
+     - 0
+     - +17.9 (flat)
+     -
+     -
+     -
+     - :doc:`r11-top-drc-and-ir`

@@ -18,25 +18,33 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is not signed off. The base revision's partitions are: `pair_slice` and `far_echo`
-each give SIGNOFF PASS in a whole run of the sign-off command (run R09, commit ba73883). The
-top's whole run (R10, commit fcb461f) passes every check but its static IR drop and DRC, and the
-late-change revision is prepared but not signed off. The RTL and the outlines are frozen
-(tag v0.2).
+The design is signed off. Every level gives SIGNOFF PASS in a whole run of the sign-off command:
+`pair_slice` and `far_echo` in R12 (commit 6493495), the top `echo_canceller` in R14 (commit
+e415823), and the late-change revision of the slice, `pair_slice-eco`, in R16 (commit
+ac623be). The project's own checks pass on the same layouts (R17): scan shift through every
+chain of both revisions, the four-state reset check, flat timing of the whole hierarchy and the
+targets below. The RTL and the outlines are frozen (tag v0.2). Run records and report excerpts
+are in [runs/](runs/README.rst), and what the sign-off command does not check is listed under
+*Open*.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +89.0 ps; flat +20.1 ps | sign-off R09, R10; flat timing R11 |
-| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +20.4 ps; flat +17.8 ps | sign-off R09, R10; flat timing R11 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +82.1 ps, late-change slice +16.0 ps; flat +20.1 ps | sign-off R12, R14, R16; flat timing R17 |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +24.7 ps, late-change slice +20.5 ps; flat +17.9 ps | sign-off R12, R14, R16; flat timing R17 |
 | Symbol in to DAC code out | at most 6 cycles | 5 | bench workload, R06 |
 | Throughput | 1 sample per pair per cycle | 1.0 | bench workload, R06 |
-| SLVT share | at most 35% of cells | slice 17.6%, far echo 26.4%, top 6.8% | flow final reports, R07 |
-| Utilization (cells over core less macros) | slice 52%, far echo 53% | 52.1%, 52.7% | flow final reports, R07 |
-| Top channels | at most 12 um | 11.88 um between partitions; the top logic region beside the keep-out (71.76 um) is left empty by placement (missed) | floorplan and targets checks, R07, R11 |
-| Routing layers | partitions to M5, top to M7 | met | sign-off routing, floorplan check |
-| Static IR drop | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 7.85% (missed) | sign-off R09, R10 |
-| DRC, LVS | clean | partitions 0 markers on their sampled windows; top 945 markers of M4.W.3 inside the partitions' areas (missed); LVS clean at every level | sign-off R09, R10 |
-| Cells | about 117,000 placed | 274,302 placed (53,052 a slice, 41,272 far echo, 20,822 top) | R01, R09, R10 |
+| SLVT share | at most 35% of cells | slice 18.7%, far echo 28.1%, top 8.9% | targets check, R17 |
+| Utilization (cells over core less macros) | slice 52%, far echo 53% | 52.1%, 52.7% | targets check, R17 |
+| Top channels | at most 12 um | 11.88 um between partitions, 7.18 um above the keep-out; the gap beside the keep-out is the top logic region and holds the loop-delay meter | targets check, R17 |
+| Routing layers | partitions to M5, top to M7 | met | sign-off routing, targets check |
+| Static IR drop | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.85%; 1.79% in all | sign-off R12, R14; targets check R17 |
+| DRC, LVS | clean (no rule beyond a stock block's) | clean at every level and in the late-change slice | sign-off R12, R14, R16 |
+| Late change | at most 200 cells added or moved, clock tree, macros, pins and grid frozen | 34 cells added, none moved; frozen check passes | sign-off R16 |
+| Cells | about 117,000 placed | 274,579 placed (53,052 a slice, 41,272 far echo, 21,099 top) | R01, R12, R14 |
+
+The static drop of the top counts each 64x64 memory at 1.5 mW and each 256x32 memory at 0.8 mW,
+as the requirements assume; the partitions' own analyses count those figures on top of the
+memories' Liberty power, five times as much, and pass all the same (see the plan's *Power grid*).
 
 The design is larger than its estimate because every slice rewrites all of its coefficient words
 in every cycle; the sizing record in [runs/r01-first-synthesis.rst](runs/r01-first-synthesis.rst)
@@ -44,26 +52,20 @@ explains it and the choice of 25 fine taps (48 macros in the block, against 52 a
 
 ### Open
 
-- The top's static IR drop: 7.85% on VDD against its 2% share, at the centre of slice A. Its
-  first run dropped 22.7% in rows along the partitions' edges that had no strap above them,
-  which commit fcb461f mended. The analysis loads each partition's whole current at one node,
-  and whether that or the top's M6 joins to the partitions' straps sets the remaining figure is
-  not settled (signoff/pending).
-- DRC at the top: 945 markers of one M4 width rule, spread over the partitions' areas in the
-  top's sampled windows. The partitions' own runs passed on their smaller samples, so their DRC
-  pass is in doubt until the shapes are traced (signoff/pending).
-- The top logic region between slice B and the keep-out holds 0.1% of the top's cells, because
-  placement put them in the channels beside the partition pins; the region then reads as a
-  72 um channel. A placement region for the meter and ring logic is the next change.
-- The late-change revision is prepared but not signed off: its RTL patch, test and layout script
-  are in [eco/](eco/README.rst). Its script has run on the routed slice, adding 34 cells with no
-  base cell moved, and the result is proven equivalent to the patched RTL.
-- The project's own checks for scan shift, four-state reset values, flat timing across the
-  hierarchy and the targets that the sign-off command does not measure are listed in
-  [runs/README.rst](runs/README.rst) with their state.
+- The partitions' own static drop analyses count each memory at its Liberty power plus the
+  requirements' figure (see above), so their 0.94% and 0.60% are above what the requirements
+  ask for; the top counts the requirements' figure alone.
+- The top's mutants leave two survivors in control logic (a reset term of the fine update's
+  clock gate enable and a bit of the truncation tail counter), within the bars; they are listed
+  in the run's report and have no better test yet.
 - Two operating limits of the arithmetic, found with the reference model, are stated in the plan
   (*Operating limits*): the coarse replica's dither floor while it adapts, and the lags between
   the fine taps and the coarse span at long loop delays.
+- The runs above judged layouts that make built stage by stage in one build folder, each stage
+  again only when its inputs changed (the top rebuilt at four threads gave the same DEF and
+  netlist as at six). One `make signoff` from a clean checkout, end to end, has not been run.
+- The DRC of each level runs on a sample of its windows (36 of 170 in the slice, 234 of 1,166 at
+  the top); the top's sample also covers the partitions' areas.
 
 ## Tools
 
@@ -75,7 +77,9 @@ here.
 ## Build
 
     make synth-LEVEL place-LEVEL gds-LEVEL   # LEVEL: pair_slice, far_echo or echo_canceller
-    make signoff                             # every level to GDS, then the sign-off command on each
+    make eco                                 # the late-change revision of the slice, from its routed base
+    make signoff                             # every level and the revision to GDS, the sign-off
+                                             # command on each, then the project's own checks
     make bench                               # the twelve testbench runs
 
 Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
@@ -85,6 +89,6 @@ inputs changes.
 
     make ci
 
-runs what CI runs: the sign-off command's design and bench checks at every level (mutants at the
-top), the flow through global placement of `pair_slice`, the equivalence check of that netlist,
-the early sign-off of every level, and the floorplan and scan check.
+runs what CI runs: the sign-off command's design and bench checks at every level, the flow
+through global placement of `pair_slice`, the equivalence check of that netlist, the early
+sign-off of every level, the floorplan and scan check, and last, alone, the mutants of the top.
