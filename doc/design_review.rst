@@ -181,5 +181,6 @@ Second review
    * - S5
      - The top's static drop was analysed without the current drawn by the partitions below it.
      - medium
-     - The top's sign-off configuration gives each partition instance its macro and logic power.
+     - The top's sign-off configuration loads each partition instance with its own run's power,
+       with every memory at the power that the requirements assume for the static drop.
      - top static IR run

@@ -626,7 +626,9 @@ from the 2.5 to 1 ratio.
 
 The channels are 11.88 um between slices A and B, between C and D and between D and the far-echo
 partition, 8.64 um between the two rows, and 7.18 um between the far-echo partition and the
-keep-out, so none is wider than 12 um. ADC and DAC pins are on the south edge west of the
+keep-out, so none is wider than 12 um. The loop-delay meter is fenced into a 43.2 um square of
+the top logic region, from x = 367.9 um and y = 6.48 um, beside the keep-out and level with the
+south slices, near the ADC and DAC pins and the clock entry. ADC and DAC pins are on the south edge west of the
 keep-out, symbols and cancelled samples on the north edge, and the ring, resets and scan on the
 west edge. ``core_clk`` enters at the keep-out's west side.
 

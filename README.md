@@ -55,9 +55,11 @@ explains it and the choice of 25 fine taps (48 macros in the block, against 52 a
 - The partitions' own static drop analyses count each memory at its Liberty power plus the
   requirements' figure (see above), so their 0.94% and 0.60% are above what the requirements
   ask for; the top counts the requirements' figure alone.
-- The top's mutants leave two survivors in control logic (a reset term of the fine update's
-  clock gate enable and a bit of the truncation tail counter), within the bars; they are listed
-  in the run's report and have no better test yet.
+- Mutants pass their bars at every level, but survivors have no better test yet: 4 in the
+  slice, 9 in the far-echo partition, 3 at the top and 4 in the late-change slice (20 in all).
+  Most sit in reset terms of clock-gate enables, the far-echo window's memory enables and
+  read flags, and the two-bit tail counters of the coefficient updates. Each is named in its
+  run's mutants report (runs R12, R14, R16).
 - Two operating limits of the arithmetic, found with the reference model, are stated in the plan
   (*Operating limits*): the coarse replica's dither floor while it adapts, and the lags between
   the fine taps and the coarse span at long loop delays.
