@@ -14,6 +14,9 @@ CI_CORES := 4
 # Run every step, so that one failure does not hide the others, and fail at the end
 .PHONY: ci ci-steps
 ci:
+	@for tool in gatesyn laypnr eqcheck poppy; do \
+	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
+	done
 	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan, then mutants"
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; status=$$?; \
 	  $(MAKE) --no-print-directory ci-mutants || status=1; \
