@@ -141,4 +141,5 @@ first bench (``Text file busy``) while the other CI steps loaded the machine. Th
 run alone after the other steps, and that start-up error alone gets one more run, logged as
 such. A clean clone of commit 7a79bc7 with an empty environment and HOME passed ``.ci/run`` in
 15 minutes, with the mutants' run (598 s) started once, while two sign-off runs shared the
-machine.
+machine. The same on commit 038ae8e, alone on the machine, passed in 16 minutes (mutants 640 s,
+started once).
