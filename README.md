@@ -18,14 +18,14 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design is signed off. Every level gives SIGNOFF PASS in a whole run of the sign-off command:
+Every level gives SIGNOFF PASS in a whole run of the sign-off command:
 `pair_slice` and `far_echo` in R12 (commit 6493495), the top `echo_canceller` in R14 (commit
 e415823), and the late-change revision of the slice, `pair_slice-eco`, in R16 (commit
 ac623be). The project's own checks pass on the same layouts (R17): scan shift through every
 chain of both revisions, the four-state reset check, flat timing of the whole hierarchy and the
 targets below. The RTL and the outlines are frozen (tag v0.2). Run records and report excerpts
-are in [runs/](runs/README.rst), and what the sign-off command does not check is listed under
-*Open*.
+are in [runs/](runs/README.rst). The design counts as signed off once one `make signoff` from a
+clean checkout gives the same verdicts; that end-to-end run has not been made yet (see *Open*).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
