@@ -115,6 +115,10 @@ with those rows removed, and it gave SIGNOFF PASS.
      - 20,822
      - 21,099
 
+A second draw of DRC windows (``--only drc --seed 2``) on the same layouts of commit 534b02a
+also passed at every level: 36 windows in each partition and 234 at the top, with no marker
+beyond the stock rules.
+
 Late change
 -----------
 

@@ -67,7 +67,9 @@ explains it and the choice of 25 fine taps (48 macros in the block, against 52 a
   again only when its inputs changed (the top rebuilt at four threads gave the same DEF and
   netlist as at six). One `make signoff` from a clean checkout, end to end, has not been run.
 - The DRC of each level runs on a sample of its windows (36 of 170 in the slice, 234 of 1,166 at
-  the top); the top's sample also covers the partitions' areas.
+  the top, whose sample also covers the partitions' areas). A second draw (`--seed 2`, DRC
+  alone, on the same layouts) also passed at all three levels; the rest of the windows are
+  unchecked.
 
 ## Tools
 
