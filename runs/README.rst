@@ -266,3 +266,14 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 5,107
      - :doc:`r20-clean-signoff`
+   * - R22
+     - both revisions, every level
+     - 6671ccc
+     - release run, make signoff with release bars, PASS
+     - +15.3 / +31.9 / +69.0; eco +16.0 / +68.9
+     - 0
+     - +20.5 / +18.1 / +26.0; eco +20.5 / +26.0
+     - 1 edge, 1 track (top)
+     - 0
+     - as R20
+     - :doc:`r22-release`

@@ -102,7 +102,8 @@ Setup is at SS and hold at FF, in the functional mode. The drops are estimates, 
 memories' power rests on their typical views. Each DRC ran on its sample of windows (36 of 170,
 36 of 153, 234 of 1,166). The late-change slice has 34 cells added and none moved, and the
 late-change top's frozen check found no change in the top's own layout (``top_layout_changes``
-0). The verdict lines of every run are in ``runs/signoff/``:
+0). The verdict lines of every run are below. The excerpts in ``runs/signoff/`` were R20's when
+this record was written; they now hold the release run R22's, whose figures are equal.
 
 ::
 
@@ -119,7 +120,8 @@ that check on every commit.
 Own checks
 ----------
 
-Every own check passed in the same run (reports in ``runs/signoff/``):
+Every own check passed in the same run (reports in ``runs/signoff/``, now R22's, which read the
+same apart from their first line):
 
 .. list-table::
    :header-rows: 1
@@ -160,4 +162,4 @@ Not run
 -------
 
 The release run of every level of both revisions (``make signoff SIGNOFF_FLAGS=--release``)
-has not been run. The DRC windows outside each level's sample are unchecked.
+was not part of this session; it ran later as R22 (:doc:`r22-release`). The DRC windows outside each level's sample are unchecked.
