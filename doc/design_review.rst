@@ -209,7 +209,7 @@ Sign-off review
        the mouth of the nearest channel between partitions (*Floorplan* in the plan). Edges,
        keep-out exclusion and clock entry are unchanged. The floorplan check holds the order and
        fails on a layout with the groups of pairs A and B of ``adc_data`` swapped.
-     - floorplan check at every top placement and in CI; sign-off of the top (R18, R20)
+     - floorplan check at every top placement and in CI; sign-off of the top (R18, R20, R22)
    * - P2
      - The late-change revision's frozen check keeps the clock tree, pins, pin order, outline and
        placement, but not the power grid, so R16 does not show that the grid was held.
@@ -219,7 +219,7 @@ Sign-off review
        fails on any difference, on an unparsed line or on no shapes. It fails on a copy of the
        revision with one M5 strap moved by 0.144 um. It runs with the own checks in
        ``make signoff``.
-     - grid check of the own checks in ``make signoff`` (R20: 39,500 supply shapes a side, none
+     - grid check of the own checks in ``make signoff`` (R20 and R22: 39,500 supply shapes a side, none
        different)
    * - P3
      - Every slack through a memory pin, the memories' power and the static drops rest on one

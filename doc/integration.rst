@@ -50,6 +50,9 @@ read them. Where a check fails, the manifest lists the problem,
 ``SHA256SUMS`` is not written and ``make handoff`` fails. Check the files you receive with
 ``sha256sum -c SHA256SUMS`` in the revision's folder.
 
+For release 1.0 (commit 6671ccc), ``make handoff`` ran in the checkout of the release run R22,
+after its sign-off, and both manifests passed with 36 files each on a clean tree.
+
 The three parasitic files of a level are identical, since one set of RC rules serves every
 corner in this kit. The constraints source the sign-off tool's ``sdc.tcl`` for
 ``at_mean_arrival``, which refers the port delays to the register whose clock arrival is
@@ -141,13 +144,13 @@ The requirements allow 3% of static drop from your feed points to any cell. The 
      - Run
    * - Top grid, from the feed points to the partitions' pins and the top's cells
      - 0.84%
-     - R20
+     - R22
    * - Pair slice grid, from its M5 pins to its cells
      - 0.94%
-     - R20
+     - R22
    * - Block in all
      - 1.78%
-     - R20
+     - R22
 
 That leaves 1.22% for your grid above the feed points. The analysis takes the feed points as
 ideal supplies, and the memories at the power that the requirements assume (1.5 mW for each
@@ -158,7 +161,7 @@ Clock
 
 ``core_clk`` (1.067 GHz, 0.937 ns) comes from the port's PLL through the pin beside the
 keep-out, and ``ring_clk`` (100 MHz) enters on the ring's edge. The two are asynchronous, and
-every crossing between them is inside the top. Sign-off R20 measured these mean arrivals at
+every crossing between them is inside the top. The release run R22 measured these mean arrivals at
 the top's port registers, counted from the clock pin:
 
 .. list-table::
@@ -240,7 +243,7 @@ core cycle that your side of the path may use:
 ``scan_in[11]``, ``scan_out[11]`` and ``ring_rst_n`` are timed on ``ring_clk``. Every input is
 taken as driven by ``BUFx2_ASAP7_75t_R``, and every output drives 4 fF. The setup uncertainty
 is 28 ps, the hold uncertainty 8 ps, and a 5% on-chip variation applies to cells and wires. At
-sign-off (R20) the top met setup by 69.0 ps at SS and hold by 26.0 ps at FF. How the
+sign-off (release run R22) the top met setup by 69.0 ps at SS and hold by 26.0 ps at FF. How the
 partitions' own budgets of 550 ps were derived from the top's pipeline is in *Partition port
 budgets*.
 
@@ -346,7 +349,7 @@ flops have only an inverted output, so some chains invert:
      - true
 
 The lengths and polarities were checked by shifting through every chain of the final netlists
-of both revisions (run R20).
+of both revisions (release run R22).
 
 Revisions
 ---------
@@ -363,11 +366,11 @@ There are two revisions of the block, with the same outline, pins, registers and
    * - Base
      - ``build/handoff/base``
      - adapts on every sample
-     - every level, R20
+     - every level, R22
    * - Late change
      - ``build/handoff/eco``
      - drops its coefficient and gain updates on a full-scale ADC sample (-512 or +511)
-     - slice and top, R20; far echo as in the base
+     - slice and top, R22; far echo as in the base
 
 The late change is made on the routed base slice, with 34 cells added and none moved, and the
 far-echo partition is the base's. Its top is the base top with the revised slice in its four

@@ -237,7 +237,7 @@ in every cycle with a request captures every word that is written.
    reset.
 
 With these, every survivor of the earlier runs has a test or an argument. The arguments do not
-raise the sign-off's counts, which are these in the clean run R20:
+raise the sign-off's counts, which are these in the clean run R20 and again in the release run R22:
 
 .. list-table::
    :header-rows: 1

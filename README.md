@@ -18,36 +18,38 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Both revisions give SIGNOFF PASS at every level in one `make signoff` from a clean checkout of
-commit fd729b9, run R20: `pair_slice`, `far_echo` and the top `echo_canceller` of the base
-revision, and `pair_slice-eco` and the top `echo_canceller-eco` of the late-change revision,
-each in a whole run of the sign-off command with its outline goal. The project's own checks pass
-in the same run: flat timing of the whole hierarchy of both revisions, scan shift through every
-chain of both, the four-state reset check, the late change's frozen power grid and the targets
-below. The clean build gave every DEF, netlist, parasitic file and timing view byte for byte
-equal to the stage-by-stage builds that R12, R16, R18 and R19 had judged. The RTL, the outlines
-and the top's pin order are frozen. Run records and report excerpts are in
-[runs/](runs/README.rst), the hand-off views are built by `make handoff`, and the integration
-notes are in [doc/integration.rst](doc/integration.rst).
+Release 1.0 is commit 6671ccc. Both revisions give SIGNOFF PASS at every level, with the
+sign-off command's release bars, in one `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of that commit, run R22: `pair_slice`, `far_echo` and the top `echo_canceller` of the
+base revision, and `pair_slice-eco` and the top `echo_canceller-eco` of the late-change
+revision, each in a whole run of the sign-off command with its outline goal. The project's own
+checks pass in the same run: flat timing of the whole hierarchy of both revisions, scan shift
+through every chain of both, the four-state reset check, the late change's frozen power grid and
+the targets below. `make handoff` in that checkout built the views of both revisions, and both
+manifests pass. The release run built every DEF, netlist, parasitic file and timing view byte
+for byte equal to the earlier clean run R20 of commit fd729b9. The RTL, the outlines and the
+top's pin order are frozen. Run records and report excerpts are in [runs/](runs/README.rst), the
+hand-off views are built by `make handoff`, and the integration notes are in
+[doc/integration.rst](doc/integration.rst).
 
-Figures below are from R20 unless another run is named. The two revisions differ only inside
-the slice, and `far_echo` is the same partition in both.
+Figures below are from R22 (commit 6671ccc) unless another run is named. The two revisions
+differ only inside the slice, and `far_echo` is the same partition in both.
 
 | Target | Specification | Base revision | Late-change revision | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +69.0 ps; flat +20.1 ps | slice +16.0 ps, top +68.9 ps; flat +19.6 ps | R20 |
-| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +26.0 ps; flat +17.9 ps | slice +20.5 ps, top +26.0 ps; flat +17.9 ps | R20 |
-| Symbol in to DAC code out | at most 6 cycles | 5 | 5 | bench workload, R20 |
-| Throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench workload, R20 |
-| SLVT share | at most 35% of cells | slice 18.7%, far echo 28.1%, top 8.6% | slice 18.7%, top 8.6% | targets check, R20 |
-| Utilization (cells over core less macros) | slice 52%, far echo 53% | 52.1%, 52.7% | 52.1% | targets check, R20 |
-| Outline | frozen at the placed trial | slice 15,376 um2, far echo 13,641 um2, top 112,021 um2 | the same | outline goals, R20 |
-| Top channels | at most 12 um | 11.88 um between partitions, 7.18 um above the keep-out; the gap beside the keep-out is the top logic region and holds the loop-delay meter | the same layout | targets check, R20 |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +69.0 ps; flat +20.1 ps | slice +16.0 ps, top +68.9 ps; flat +19.6 ps | R22 |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +26.0 ps; flat +17.9 ps | slice +20.5 ps, top +26.0 ps; flat +17.9 ps | R22 |
+| Symbol in to DAC code out | at most 6 cycles | 5 | 5 | bench workload, R22 |
+| Throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench workload, R22 |
+| SLVT share | at most 35% of cells | slice 18.7%, far echo 28.1%, top 8.6% | slice 18.7%, top 8.6% | targets check, R22 |
+| Utilization (cells over core less macros) | slice 52%, far echo 53% | 52.1%, 52.7% | 52.1% | targets check, R22 |
+| Outline | frozen at the placed trial | slice 15,376 um2, far echo 13,641 um2, top 112,021 um2 | the same | outline goals, R22 |
+| Top channels | at most 12 um | 11.88 um between partitions, 7.18 um above the keep-out; the gap beside the keep-out is the top logic region and holds the loop-delay meter | the same layout | targets check, R22 |
 | Routing layers | partitions to M5, top to M7 | met | met | sign-off routing, targets check |
-| Static IR drop (estimate, typical memory power) | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.84%; 1.78% in all | slice 0.94%, top 0.84%; 1.78% in all | sign-off and targets check, R20 |
-| DRC, LVS | clean (no rule beyond a stock block's) | clean at every level | clean at every level | R20 |
-| Late change | at most 200 cells added or moved; clock tree, macros, pins and grid frozen | | 34 cells added, none moved; frozen check and grid check pass; the top's own layout unchanged | R20 |
-| Cells | about 117,000 placed | 274,837 placed (53,052 a slice, 41,272 far echo, 21,357 top) | 34 more in each slice | targets check, R20; sizing R01 |
+| Static IR drop (estimate, typical memory power) | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.84%; 1.78% in all | slice 0.94%, top 0.84%; 1.78% in all | sign-off and targets check, R22 |
+| DRC, LVS | clean (no rule beyond a stock block's) | clean at every level | clean at every level | R22 |
+| Late change | at most 200 cells added or moved; clock tree, macros, pins and grid frozen | | 34 cells added, none moved; frozen check and grid check pass; the top's own layout unchanged | R22 |
+| Cells | about 117,000 placed | 274,837 placed (53,052 a slice, 41,272 far echo, 21,357 top) | 34 more in each slice | targets check, R22; sizing R01 |
 
 The static drop of the top counts each 64x64 memory at 1.5 mW and each 256x32 memory at 0.8 mW,
 as the requirements assume; the partitions' own analyses count those figures on top of the
@@ -67,7 +69,7 @@ The repository carries no tags. Each release is the commit below, with the run t
 | Outlines frozen from a placed trial | 8a3ce7a | R07: every level routed in the frozen outlines, after the top's placed trial R04 |
 | Base revision signed off | fd729b9 | R20, one clean `make signoff` (earlier whole runs R12 and R14 at e415823) |
 | Late-change revision signed off | fd729b9 | R20, the same run (earlier whole runs R16 and R19) |
-| 1.0 | not yet named | a clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, not yet run (see *Open*) |
+| 1.0 | 6671ccc | R22, one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, own checks included, and `make handoff` in the same checkout ([runs/r22-release.rst](runs/r22-release.rst)) |
 
 ### Memory models
 
@@ -96,16 +98,13 @@ they rest on the typical view's hold times, which no derate covers.
 
 ### Open
 
-- Release 1.0 is not yet named. It needs one clean `make signoff SIGNOFF_FLAGS=--release` of
-  both revisions, which has not been run; a release-bar run of `far_echo` alone, on the layout
-  that R20 judged, gave SIGNOFF PASS (R21).
 - The memories have typical views only (see *Memory models*), so their timing, their power and
   the static drops stay estimates until slow and fast views exist. The memories' setup and hold
   times carry no derate.
 - The partitions' own static drop analyses count each memory at its Liberty power plus the
   requirements' figure (see above), so their 0.94% and 0.60% are above what the requirements
   ask for; the top counts the requirements' figure alone.
-- Eighteen mutants survive in the sign-off's counts (R20): 3 in the slice, 8 in the far-echo
+- Eighteen mutants survive in the sign-off's counts (R20, and the same counts in R22): 3 in the slice, 8 in the far-echo
   partition, 2 at the top, and the same 3 and 2 in the late-change slice and top. Each is argued
   in [doc/verification.rst](doc/verification.rst) to change nothing at a port, and the
   sign-off cannot prove that within its time limit; the mutated netlists keep none of the
@@ -143,8 +142,8 @@ here.
     make bench                               # the twelve testbench runs
 
 Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
-inputs changes. `make signoff` takes about two and a half hours on 15 cores (R20):
-`SIGNOFF_FLAGS=--release` applies the release bars.
+inputs changes. `make signoff` takes about three hours on 15 cores (183 minutes in R22, 194 in R20), of
+which the own checks take 72 minutes. `SIGNOFF_FLAGS=--release` applies the release bars.
 
 ## Test
 
