@@ -390,7 +390,9 @@ These figures rest on models or samples, not on the full layout:
   used at every corner with a 10% cell-delay derate. Timing through the memories, the
   memories' power and the static drop that follows from it are estimates.
 - DRC ran on a sample of windows: 36 of 170 in the slice, 36 of 153 in the far-echo partition
-  and 234 of 1,166 at the top. A second draw of windows passed too.
+  and 234 of 1,166 at the top. Further draws on the release layouts passed too (R23: three
+  draws in all at the base top, two at the late-change top, four in each partition, two in the
+  late-change slice); windows that no draw took are unchecked.
 - The static drop assumes ideal supplies at the feed points in *Supply*.
-- The flat timing of the whole hierarchy (+20.1 ps setup, +17.9 ps hold, R17) used each
+- The flat timing of the whole hierarchy (+20.1 ps setup, +17.9 ps hold, R17, and the same in the release run R22) used each
   level's one set of parasitics at both corners.

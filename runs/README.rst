@@ -277,3 +277,14 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - as R20
      - :doc:`r22-release`
+   * - R23
+     - every level of both revisions
+     - 6671ccc
+     - DRC alone, further draws of windows on R22's layouts, PASS
+     -
+     -
+     -
+     -
+     - 0
+     - as R22
+     - :doc:`r22-release`

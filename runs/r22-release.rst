@@ -1,5 +1,5 @@
-R22: the release run of both revisions
-======================================
+R22 and R23: the release run of both revisions, and further DRC draws
+=====================================================================
 
 R22 is one ``make signoff THREADS=4 SIGNOFF_FLAGS=--release`` in a fresh clone of commit
 6671ccc, with an empty build folder, on the 15-core machine. It built every level of both
@@ -152,7 +152,71 @@ Hand-off views
 status PASS, commit 6671ccc on a clean tree, 36 files of three levels each, with no problem and
 no file left unchecked (``runs/signoff/handoff.txt``).
 
+R23: further DRC draws on the release layouts
+----------------------------------------------
+
+R23 ran the sign-off command's DRC alone (``--only drc --seed N``, each draw with its own output
+folder) on the layouts that R22 judged, in R22's checkout, after the release run. Each draw is
+another random sample of the same number of windows. The earlier ``--seed 2`` draws of the two
+partitions (R20's session) were on layouts equal to R22's; the top's earlier ``--seed 2`` draw
+was on a layout from before its pins were placed by pair, and is replaced by the one below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Windows
+     - Violations
+     - Took
+   * - ``echo_canceller``
+     - seed 2
+     - 234 of 1,166
+     - 0, PASS
+     - 2,619 s on 8 threads
+   * - ``echo_canceller``
+     - seed 3
+     - 234 of 1,166
+     - 0, PASS
+     - 3,799 s on 5 threads
+   * - ``pair_slice``
+     - seed 3
+     - 36 of 170
+     - 0, PASS
+     - 787 s on 4 threads
+   * - ``pair_slice``
+     - seed 4
+     - 36 of 170
+     - 0, PASS
+     - 885 s on 4 threads
+   * - ``far_echo``
+     - seed 3
+     - 36 of 153
+     - 0, PASS
+     - 682 s on 4 threads
+   * - ``far_echo``
+     - seed 4
+     - 36 of 153
+     - 0, PASS
+     - 704 s on 4 threads
+   * - ``pair_slice-eco``
+     - seed 2
+     - 36 of 170
+     - 0, PASS
+     - 883 s on 4 threads
+   * - ``echo_canceller-eco``
+     - seed 2
+     - 234 of 1,166
+     - 0, PASS
+     - 3,552 s on 6 threads
+
+With the release run's own draw, the top of each revision has now been checked in two or three
+draws, and each partition in four (the late-change slice in two). Draws can overlap, and the
+command does not report how many distinct windows they covered together, so the union is not
+stated here; the windows that no draw took stay unchecked. Each draw also checked that no wire,
+via, pin or cell of the database is missing from the GDS.
+
 Not run
 -------
 
-The full set of DRC windows has not been run at any level: each DRC ran on its sample.
+The full set of DRC windows has not been run at any level: each DRC ran on its samples.

@@ -115,9 +115,10 @@ they rest on the typical view's hold times, which no derate covers.
   the fine taps and the coarse span at long loop delays.
 - The DRC of each level runs on a sample of its windows (36 of 170 in the slice, 36 of 153 in
   the far-echo partition, 234 of 1,166 at the top, whose sample also covers the partitions'
-  areas). A second draw (`--seed 2`, DRC alone) passed at all three levels, on the partitions' layouts
-  that R20 judged and on the top's layout before its pins were placed by pair; the rest of the
-  windows are unchecked.
+  areas). Further draws on the release layouts passed with no violation (R23, DRC alone): two
+  more at the base top and one at the late-change top, three more in each partition (with the
+  `--seed 2` draws of R20's session) and one more in the late-change slice. The command does not
+  report how many distinct windows the draws covered together; the rest stay unchecked.
 - The top's timing views for the chip (`make handoff`) leave out the constraints' `-through`
   and `-to` exceptions, so they time `scan_out` in the functional mode, where the constraints
   release it. The hand-off constraints source the sign-off command's `sdc.tcl` for the port
