@@ -216,6 +216,13 @@ command does not report how many distinct windows they covered together, so the 
 stated here; the windows that no draw took stay unchecked. Each draw also checked that no wire,
 via, pin or cell of the database is missing from the GDS.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a fresh clone of commit 6d16494 (R22's and R23's records on top of 6671ccc, which
+change no design, constraint or flow file), with an empty HOME and a bare environment, passed in
+14 minutes.
+
 Not run
 -------
 
