@@ -92,3 +92,9 @@ max = 6
 [[goal]]
 figure = "die_area_um2"
 max = 112022
+
+# Release 1.1: the top's own logic power, partitions and memories left out, at nine tenths of release 1.0's 5.78 mW on the same workload
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 5.20

@@ -30,3 +30,9 @@ uncertainty_ns = [0.008, 0.028]
 [[goal]]
 figure = "die_area_um2"
 max = 13642
+
+# Release 1.1: logic power, memories left out, at nine tenths of release 1.0's 16.66 mW on the same workload
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 15.00
