@@ -4,3 +4,14 @@
 if {[info exists ::clock_max_skew]} {
   lappend ::cts_tool_options -max_skew $::clock_max_skew
 }
+
+# Aim the tree's leaves at the level's clock slew
+if {[info exists ::clock_max_slew]} {
+  lappend ::cts_tool_options -max_slew $::clock_max_slew
+}
+
+# Price the workload's power in placement and repair, from the trace of the level's ports
+if {[info exists ::env(POWER_TRACE)] && [info exists ::power_trace_scope]} {
+  set_power_test -input_vcd $::env(POWER_TRACE) -scope $::power_trace_scope
+  set_opt_config -area_per_power $::power_price
+}

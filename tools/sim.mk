@@ -45,3 +45,20 @@ bench-4state:
 	    status=1; fi; \
 	done; \
 	exit $$status
+
+# Port trace of the workload, from which placement and repair price power: the ports and own
+# signals of the top and of one slice and the far-echo partition
+BUILD ?= build
+POWER_TRACE := $(BUILD)/power/ports.vcd
+POWER_TRACE_SCOPES := port_trace.bench.dut port_trace.bench.dut.u_slice_a port_trace.bench.dut.u_far_echo
+$(POWER_TRACE): scripts/port_trace.sv scripts/trim_vcd.py $(BENCH_RTL) $(BENCH_TB)
+	@mkdir -p $(@D)
+	@echo "power trace: building the bench with a trace"
+	@verilator $(BENCH_VERILATOR_FLAGS) --trace --top-module port_trace --Mdir $(@D)/obj_dir -o port_trace \
+	  $(BENCH_RTL) $(BENCH_TB) scripts/port_trace.sv > $(@D)/build.log 2>&1 \
+	  || { tail -20 $(@D)/build.log; exit 1; }
+	@$(@D)/obj_dir/port_trace +test=workload +period_ns=$(BENCH_PERIOD) +trace=$(@D)/workload.vcd > $(@D)/workload.log 2>&1; \
+	  last=$$(grep -v '^- ' $(@D)/workload.log | tail -1); \
+	  test "$$last" = "BENCH PASS" || { tail -5 $(@D)/workload.log; echo "power trace: the workload failed"; exit 1; }
+	@python3 scripts/trim_vcd.py $(@D)/workload.vcd $@ $(POWER_TRACE_SCOPES:%=--scope %)
+	@rm -f $(@D)/workload.vcd
