@@ -52,18 +52,18 @@ $(ALL_LEVELS:%=floorplan-%): floorplan-%: synth-% $$(call view_targets,$$*)
 	$(call stage,$*,floorplan,floorplan,$(BUILD)/$*/synth.v,$(BUILD)/$*/floorplan.odb $(BUILD)/$*/floorplan.def)
 
 # Placement with scan chains, the stage that CI runs
-$(ALL_LEVELS:%=place-%): place-%: floorplan-%
-	$(call stage,$*,place,place,$(BUILD)/$*/floorplan.odb,$(BUILD)/$*/placed.odb $(BUILD)/$*/placed.def $(BUILD)/$*/placed.v)
+$(ALL_LEVELS:%=place-%): place-%: floorplan-% $(POWER_TRACE)
+	$(call stage,$*,place,place,$(BUILD)/$*/floorplan.odb $(POWER_TRACE),$(BUILD)/$*/placed.odb $(BUILD)/$*/placed.def $(BUILD)/$*/placed.v,POWER_TRACE=$(POWER_TRACE))
 	@python3 scripts/check_floorplan.py --level $* --build $(BUILD)/$* --def $(BUILD)/$*/placed.def \
 	  $(foreach file,$(filter %.lef,$(call level_views,$*)),--lef $(file))
 
 # Clock tree and timing repair at both corners
 $(ALL_LEVELS:%=cts-%): cts-%: place-%
-	$(call stage,$*,cts,cts,$(BUILD)/$*/placed.odb,$(BUILD)/$*/cts.odb)
+	$(call stage,$*,cts,cts,$(BUILD)/$*/placed.odb $(POWER_TRACE),$(BUILD)/$*/cts.odb,POWER_TRACE=$(POWER_TRACE))
 
 # Global and detailed routing
 $(ALL_LEVELS:%=route-%): route-%: cts-%
-	$(call stage,$*,route,route,$(BUILD)/$*/cts.odb,$(BUILD)/$*/routed.odb $(BUILD)/$*/routed.def)
+	$(call stage,$*,route,route,$(BUILD)/$*/cts.odb $(POWER_TRACE),$(BUILD)/$*/routed.odb $(BUILD)/$*/routed.def,POWER_TRACE=$(POWER_TRACE))
 
 # Fill, final netlist, parasitics and constraints, and the merged GDS
 $(ALL_LEVELS:%=gds-%): gds-%: route-%

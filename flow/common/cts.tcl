@@ -114,8 +114,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > $report_dir/cts_skew.rpt
 
-# Repair setup at the slow corner and hold at the fast one
+# Repair setup at the slow corner, give the slack left to power, and repair hold at the fast one
 repair_timing -setup -setup_margin $setup_margin
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_connect

@@ -6,6 +6,9 @@ source $flow_dir/common/procs.tcl
 read_db $build_dir/floorplan.odb
 source $flow_dir/common/constraints.tcl
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 # Place once for the scan order, then stitch
 global_placement -density $placement_density -random_seed $::env(SEED)

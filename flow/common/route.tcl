@@ -12,6 +12,9 @@ source $flow_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 source $flow_dir/$level/clock.tcl
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 # Global route, leaving a quarter of each layer for the detailed router
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
@@ -23,8 +26,9 @@ write_summary global_route
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-# Hold on global routes read about 20 ps better than on the extracted wires, so keep that much more
-repair_timing -hold -hold_margin [expr {$hold_margin + 20}]
+repair_timing -recover_power 100 -setup_margin $setup_margin
+# Hold on global routes read up to 10 ps better than on the extracted wires, so keep 8 ps more
+repair_timing -hold -hold_margin [expr {$hold_margin + 8}]
 detailed_placement
 global_route -end_incremental
 repair_antennas

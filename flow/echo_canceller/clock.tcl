@@ -10,6 +10,10 @@ set clock_root_buffer BUFx12f_ASAP7_75t_L
 # Skew bound, within the 30 ps that port registers may stand off the mean arrival
 set clock_max_skew 25
 
+# Leaf slew aim at the slow corner, which leaves the typical corner under the 60 ps limit on
+# clock pins: the library's own aim of 37.5 ps needs two leaves where one serves
+set clock_max_slew 55
+
 # No memories at the top: every clock pin stays on the tree
 set macro_clock_pins {}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

@@ -50,3 +50,7 @@ set scan_exclude {*_sync.stage_*}
 
 # Placement
 set placement_density 0.6
+
+# Power: the workload trace's scope of this level, and the share of area that 1% of power is worth
+set power_trace_scope port_trace/bench/dut
+set power_price 1

@@ -44,3 +44,7 @@ set scan_exclude {}
 
 # Placement
 set placement_density 0.62
+
+# Power: the workload trace's scope of this level, and the share of area that 1% of power is worth
+set power_trace_scope port_trace/bench/dut/u_far_echo
+set power_price 1

@@ -43,3 +43,7 @@ set scan_exclude {}
 
 # Placement
 set placement_density 0.62
+
+# Power: the workload trace's scope of this level, and the share of area that 1% of power is worth
+set power_trace_scope port_trace/bench/dut/u_slice_a
+set power_price 1
