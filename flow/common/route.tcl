@@ -27,8 +27,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $setup_margin
-# Hold on global routes read up to 10 ps better than on the extracted wires, so keep 8 ps more
-repair_timing -hold -hold_margin [expr {$hold_margin + 8}]
+# Hold on global routes read 4 to 5 ps better than on the extracted wires in the trials of
+# release 1.1, so 4 ps more is kept; the 10 ps stay for the top's flat timing
+repair_timing -hold -hold_margin [expr {$hold_margin + 4}]
 detailed_placement
 global_route -end_incremental
 repair_antennas
@@ -37,6 +38,12 @@ repair_antennas
 detailed_route -output_drc $report_dir/route_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -or_seed $::env(SEED)
+
+# Repair setup that the extracted wires miss, where the router has a step for routed layouts.
+# Sign-off read setup about 6 ps better than this extraction in release 1.0, so 5 ps is kept.
+if {[llength [info procs repair_routed]] > 0} {
+  repair_routed 5
+}
 check_antennas -report_file $report_dir/antennas.rpt
 
 write_db $build_dir/routed.odb

@@ -19,13 +19,15 @@ set macros [concat {*}$pairs]
 
 # Width from the cell area at the target utilization over the core less the macros, at
 # the height that the space above the keep-out allows, and at least the macro row. Taps,
-# the clock tree and the repair and hold buffers add about 15% to the netlist's area. With
-# the present netlist: (4,431 x 1.15 / 0.53 + 3,277) / 79.38 = 162.4 um, so the macro row of
-# 165.1 um sets the width.
-set cell_area [expr {[standard_cell_area] * 1.15}]
+# the clock tree and the repair and hold buffers add about 12% to the netlist's area. Where
+# the macro row sets the width, the height shrinks to hold the utilization. With the
+# present netlist: (4,383 x 1.12 / 0.53 + 3,277) / 165.1 = 75.9 um of height.
+set cell_area [expr {[standard_cell_area] * $layout_growth}]
 set core_width [expr {($cell_area / $target_utilization + [macro_area $macros]) / $core_height}]
 set row_width [macro_pairs_width $pairs $macro_channel_width]
 set core_width [snap_up [expr {max($core_width, $row_width)}] $site_width]
+set core_height [snap_up [expr {min($core_height, \
+  ($cell_area / $target_utilization + [macro_area $macros]) / $core_width)}] $row_height]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um, cell area %.0f um2 before layout" \

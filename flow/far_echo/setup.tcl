@@ -10,9 +10,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 
 # Floorplan
 set target_utilization 0.53
+# Cell area of the routed layout over the netlist's: 1.11 to 1.14 in the trials of release 1.1
+set layout_growth 1.12
 # The partition stands above the keep-out: the top's die height of 211.68 um less the
 # 115.95 um keep-out, a 7.2 um channel and a 7 um edge margin leaves 81.5 um, less 1.08 um
-# core margins, which is 294 rows of 0.27 um
+# core margins, which is 294 rows of 0.27 um at most
 set core_height 79.38
 # Channel between the pin edges of a macro pair: at 7 um the 650 nets of a pair's
 # registers could not leave it (490 tracks), at 10.8 um global routing has room

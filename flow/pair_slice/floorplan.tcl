@@ -12,9 +12,9 @@ for {set index 0} {$index < [llength $macros]} {incr index 2} {
 
 # Width from the cell area at the target utilization over the core less the macros, at
 # the height that the top gives a slice row. Taps, the clock tree and the repair and hold
-# buffers of the routed layout add about 15% to the netlist's area. With the present
-# netlist: (5,750 x 1.15 / 0.52 + 2,107) / 92.88 = 159.6 um, against 129.2 um of macro row.
-set cell_area [expr {[standard_cell_area] * 1.15}]
+# buffers of the routed layout add about 12% to the netlist's area. With the present
+# netlist: (5,666 x 1.12 / 0.52 + 2,107) / 92.88 = 154.1 um, against 129.2 um of macro row.
+set cell_area [expr {[standard_cell_area] * $layout_growth}]
 set core_width [expr {($cell_area / $target_utilization + [macro_area $macros]) / $core_height}]
 set row_width [macro_pairs_width $pairs $macro_channel_width]
 set core_width [snap_up [expr {max($core_width, $row_width)}] $site_width]

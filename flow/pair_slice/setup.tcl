@@ -10,6 +10,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL* ICG*}
 
 # Floorplan
 set target_utilization 0.52
+# Cell area of the routed layout over the netlist's: 1.11 to 1.14 in the trials of release 1.1
+set layout_growth 1.12
 # The height is a slice row's share of the top's die: (211.68 - 2 x 6.48 edge margins
 # - 8.64 channel) / 2 = 95.04 um, less 1.08 um core margins, is 344 rows of 0.27 um
 set core_height 92.88
