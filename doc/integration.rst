@@ -27,23 +27,28 @@ block.
      - layout, with the partitions merged into the top
    * - ``LEVEL.lef``
      - abstract: outline, pins and obstructions
+   * - ``echo_canceller_MODE_CORNER.lib``
+     - timing views of the top for the modes ``func`` and ``shift`` at the corners ``slow``,
+       ``fast`` and ``typical``, each written in a session of its own mode and corner (see
+       *Timing views and modes*)
    * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``, ``LEVEL_typical.lib``
-     - timing views, each written in a session of its own corner
+     - timing views of a partition, each written in a session of its own corner
    * - ``LEVEL.v``
      - final netlist, fill and tap cells included
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - parasitics as sign-off extracted them, one file for each corner that it timed
-   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``, ``LEVEL.sdc``
-     - constraints of the functional and scan shift modes, which both source ``LEVEL.sdc``
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - constraints of the functional and scan shift modes in plain SDC
    * - ``manifest.json``, ``SHA256SUMS``
      - what each file is, where it came from and how it was checked; checksums
 
 The manifest gives each file's size and SHA-256, the commit and whether the work tree was
 clean, and for each level the sign-off run that judged its layout (name, verdict and the
 checksums of the DEF and GDS that it read). Each file is checked before it is listed. The
-GDS and the mode constraints must equal the files that sign-off read. The netlist must equal
-the one that sign-off wrote from the DEF that it judged, fill and tap cells aside. The top's
-LEF and Liberty are written from a database whose DEF must equal the judged DEF. A
+GDS must equal the file that sign-off read. The netlist must equal the one that sign-off wrote
+from the DEF that it judged, fill and tap cells aside. The top's LEF and Liberty are written
+from a database whose DEF must equal the judged DEF. Each constraints file is written from the
+mode constraints that sign-off read, and must read alone (see *Constraints*). A
 partition's LEF and Liberty must equal the views that the top's sign-off read, where that
 revision's top has a sign-off run, and the manifest lists them as unchecked until one has
 read them. Where a check fails, the manifest lists the problem,
@@ -54,10 +59,36 @@ For release 1.0 (commit 6671ccc), ``make handoff`` ran in the checkout of the re
 after its sign-off, and both manifests passed with 36 files each on a clean tree.
 
 The three parasitic files of a level are identical, since one set of RC rules serves every
-corner in this kit. The constraints source the sign-off tool's ``sdc.tcl`` for
-``at_mean_arrival``, which refers the port delays to the register whose clock arrival is
-nearest the mean. Where you time the block without that tool, give the port delays against the clock
-itself and add the latency in *Clock*.
+corner in this kit.
+
+Constraints
+-----------
+
+The constraints of each level are plain SDC and source no other file. They are written by the
+router on the final layout and its parasitics from the mode constraints that sign-off read, so
+they hold the same clocks, case analysis, exceptions, drivers, loads and derates. The clocks are
+propagated. Each port delay names its clock and, as its reference pin, the clock pin of the
+register whose arrival is nearest the mean clock arrival at the slow and fast corners. The port
+budgets therefore count from the block's own clock tree at whatever corner you time, and the
+pin is in the level's netlist. Sign-off picks that register at each corner in turn, in its own
+timer, so its reference can differ from the shipped one by about a picosecond of clock
+arrival.
+
+``make handoff`` reads each constraints file in a fresh session of OpenSTA with nothing but the
+level's netlist, the SPEF of one corner and the Liberty views of that corner (the kit's cells
+and memories, and for the top the partitions' views of the hand-off), once for each mode and
+corner. The check fails on any warning or error that it does not know, on an ideal clock, on
+any warning of ``check_setup``, on an input other than a clock that does not arrive against a
+clock at both min and max, and on an output that a path reaches unconstrained. Its logs are in
+``build/handoff/checks``, and the manifest records its verdict for each file. ``make
+handoff-check-negative``, which ``make handoff`` runs, takes one input delay out of a copy of
+the top's functional constraints and passes only if the check then fails on that port.
+
+The kit's Liberty view of the clock gate ``ICGx1_ASAP7_75t_R`` puts a condition on its falling
+clock arc that disables the default arc when the gate is held open, as ``test_mode`` holds it
+in the shift mode. A timer then leaves the registers behind the partitions' clock gates
+untimed. Sign-off and the check read a copy of the kit's sequential views without that
+condition, and you must do the same to time the shift mode inside a partition.
 
 Placing the four copies
 -----------------------
@@ -247,9 +278,33 @@ sign-off (release run R22) the top met setup by 69.0 ps at SS and hold by 26.0 p
 partitions' own budgets of 550 ps were derived from the top's pipeline is in *Partition port
 budgets*.
 
-The Liberty views of the top leave out the path exceptions that name ``-through`` or ``-to``,
-so they time ``scan_out`` against its functional output delay, which the constraints release
-in that mode. Judge those ports in the shift mode.
+Timing views and modes
+----------------------
+
+The top has a Liberty view for each mode as well as each corner, because a view holds the
+mode's case analysis and its exceptions that start at a port, but not those that name
+``-through`` or ``-to``. Time each mode of your chip with the views of the same mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 28 50
+
+   * - Chip mode
+     - Views
+     - Ports that differ
+   * - Functional, ``scan_en`` and ``test_mode`` at 0
+     - ``echo_canceller_func_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``scan_in`` has a hold check and no setup check. ``scan_out`` keeps its clock-to-output
+       arc, which serves your hold check, so release the setup check of the paths that it
+       starts in your functional constraints.
+   * - Scan shift, ``scan_en`` and ``test_mode`` at 1, both clocks at 10 ns
+     - ``echo_canceller_shift_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - ``scan_in`` has setup and hold checks, and ``scan_out`` its clock-to-output arc, both
+       to be timed in full.
+
+In both views ``scan_en`` and ``test_mode`` have no timing arc, since each mode holds them
+constant. ``core_rst_n`` and ``ring_rst_n`` have setup checks and no hold check, as the
+constraints release their hold.
 
 Reset
 -----

@@ -85,6 +85,7 @@ class Revision:
         self.unchecked = []
         self.reports = {}
         self.levels = {}
+        self.constraints_check = None
 
     def problem(self, text, record=None):
         print(f"handoff_manifest.py: {text}")
@@ -137,6 +138,14 @@ class Revision:
         notes = pairs(arguments.note, "--note")
         missing = pairs(arguments.missing, "--missing")
 
+        if arguments.constraints_check:
+            try:
+                with open(arguments.constraints_check) as stream:
+                    self.constraints_check = json.load(stream)
+            except (OSError, ValueError) as error:
+                reason = error.strerror if isinstance(error, OSError) else str(error)
+                self.problem(f"the constraints' reading check left no report ({arguments.constraints_check}: {reason})")
+
         # Every level's sign-off run first, since one run may have read another level's views
         for level, layout, report_path in arguments.level:
             self.read_report(report_path, level)
@@ -154,9 +163,13 @@ class Revision:
                 for copy_name, source in files[level]:
                     copy = os.path.join(arguments.folder, level, copy_name)
                     if os.path.isfile(copy):
-                        entry["files"].append({"file": f"{level}/{copy_name}", "bytes": os.path.getsize(copy),
-                                               "sha256": sha256(copy), "source": source,
-                                               "check": "none, since no sign-off run has judged this layout"})
+                        record = {"file": f"{level}/{copy_name}", "bytes": os.path.getsize(copy),
+                                  "sha256": sha256(copy), "source": source,
+                                  "check": "none, since no sign-off run has judged this layout"}
+                        if copy_name.endswith(".sdc"):
+                            record["check"] = "not checked against sign-off, since no sign-off run has judged " \
+                                "this layout; " + self.read_alone(level, copy_name, record)
+                        entry["files"].append(record)
                 continue
             name = report.get("name", report_path)
             inputs = report.get("inputs", {})
@@ -199,10 +212,11 @@ class Revision:
             if sorted(copied_corners) != spef_corners:
                 self.problem(f"{level}: parasitics for {', '.join(sorted(copied_corners)) or 'no corner'}, "
                              f"but sign-off {name} extracted {', '.join(spef_corners) or 'none'}")
+            shipped = [copy_name for copy_name, _ in files[level]]
             for source in sorted(inputs):
                 if re.fullmatch(rf"constraints/{re.escape(level)}\.\w+\.sdc", source) and \
-                        source not in [item for _, item in files[level]]:
-                    self.problem(f"{level}: sign-off {name} read {source}, which the hand-off leaves out")
+                        os.path.basename(source) not in shipped:
+                    self.problem(f"{level}: sign-off {name} read {source}, whose mode the hand-off leaves out")
 
         return self.write(missing)
 
@@ -248,7 +262,8 @@ class Revision:
             record["check"] = (f"written from {layout}/final.odb, whose DEF ({layout_def}) equals the one "
                                f"that sign-off {name} judged")
         elif copy_name.endswith(".sdc"):
-            record["check"] = "sourced by the mode constraints; not among the sign-off run's inputs"
+            record["check"] = self.written_from(level, name, report_path, layout, copy_name, record) + "; " \
+                + self.read_alone(level, copy_name, record)
         elif same:
             record["check"] = f"same content as {same[0]}, which sign-off {same[1]} read"
         else:
@@ -257,6 +272,41 @@ class Revision:
         if "problems" in record:
             record["check"] = "FAILED: " + record["check"]
         return record
+
+    def written_from(self, level, name, report_path, layout, copy_name, record):
+        """Plain constraints are written from the mode's constraints, which must be the files that
+        sign-off read."""
+        inputs = (self.reports.get(report_path) or {}).get("inputs", {})
+        mode_file = f"constraints/{copy_name}"
+        for source in (mode_file, f"constraints/{level}.sdc"):
+            if source not in inputs:
+                if source == mode_file:
+                    self.problem(f"{level}: {copy_name} is written from {source}, which sign-off {name} did not read",
+                                 record)
+                continue
+            if not os.path.isfile(source) or sha256(source) != inputs[source]:
+                self.problem(f"{level}: {source} differs from the file that sign-off {name} read, so {copy_name} "
+                             "does not hold the constraints that it judged", record)
+        return (f"written by the router on {layout}/final.odb from {mode_file}, which sign-off {name} read, "
+                "with each port delay against its clock")
+
+    def read_alone(self, level, copy_name, record):
+        """The reading check's verdict on this copy."""
+        report = self.constraints_check
+        if report is None:
+            self.problem(f"{level}: {copy_name} has no reading check", record)
+            return "no reading check"
+        checked = report.get("files", {}).get(f"{level}/{copy_name}")
+        if checked is None:
+            self.problem(f"{level}: the reading check did not read {copy_name}", record)
+            return "not read by the reading check"
+        if checked.get("sha256") != record["sha256"]:
+            self.problem(f"{level}: {copy_name} differs from the file that the reading check read", record)
+        for problem in checked.get("problems", []):
+            self.problem(f"{level}: {copy_name}: {problem}", record)
+        corners = ", ".join(checked.get("sessions", {})) or "no corner"
+        return (f"read alone with {level}.v, the parasitics and Liberty views in {report.get('analyzer')} at "
+                f"{corners}, every port constrained ({self.arguments.constraints_check})")
 
     def write(self, missing):
         folder = self.arguments.folder
@@ -306,6 +356,7 @@ def main():
     parser.add_argument("--file", action="append", default=[], help="LEVEL/COPY=SOURCE of each copied file")
     parser.add_argument("--layout-def", action="append", default=[],
                         help="LEVEL=DEF written from the database that the level's views were written from")
+    parser.add_argument("--constraints-check", help="report.json of scripts/check_handoff_sdc.py on this folder")
     parser.add_argument("--reader", action="append", default=[],
                         help="report.json of another sign-off run to consult for the files that it read")
     parser.add_argument("--note", action="append", default=[], help="LEVEL=TEXT")

@@ -119,10 +119,10 @@ they rest on the typical view's hold times, which no derate covers.
   more at the base top and one at the late-change top, three more in each partition (with the
   `--seed 2` draws of R20's session) and one more in the late-change slice. The command does not
   report how many distinct windows the draws covered together; the rest stay unchecked.
-- The top's timing views for the chip (`make handoff`) leave out the constraints' `-through`
-  and `-to` exceptions, so they time `scan_out` in the functional mode, where the constraints
-  release it. The hand-off constraints source the sign-off command's `sdc.tcl` for the port
-  budgets (see [doc/integration.rst](doc/integration.rst)).
+- A Liberty view cannot hold the constraints' `-through` and `-to` exceptions, so the top's
+  functional views (`make handoff`) keep the clock-to-output arc of `scan_out`, whose setup the
+  functional constraints release, and the chip's functional constraints must release it too
+  (see *Timing views and modes* in [doc/integration.rst](doc/integration.rst)).
 
 ## Tools
 
