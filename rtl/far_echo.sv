@@ -254,6 +254,7 @@ module far_echo (
       .clk                 (core_clk),
       .update_clk          (update_clk),
       .rst_n               (reset_q),
+      .test_mode           (test_mode),
       .take                (take[pair]),
       .code                (sym_data_q[pair]),
       .count               (count),

@@ -3,6 +3,7 @@
 module far_filter (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
   input  logic [9:0][11:0]       taps,
   input  logic [9:0][3:0]        codes,
   input  logic                   valid,
@@ -12,9 +13,19 @@ module far_filter (
   logic signed [15:0] products [10];
   logic               product_valid;
   logic signed [19:0] sum;
+  logic               product_clk;
+
+  // Gate the products while the window is not valid.
+  // They then hold stale values, which are never summed because product_valid follows valid.
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (valid),
+    .test_enable (test_mode),
+    .gated_clk   (product_clk)
+  );
 
   // Tap products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int j = 0; j < 10; j++) begin
       products[j] <= $signed(taps[j]) * $signed({codes[j], 1'b1});
     end

@@ -4,6 +4,7 @@ module far_pair (
   input  logic                 clk,
   input  logic                 update_clk,
   input  logic                 rst_n,
+  input  logic                 test_mode,
   input  logic                 take,
   input  logic [3:0]           code,
   input  logic [10:0]          count,
@@ -41,24 +42,36 @@ module far_pair (
   logic [9:0][11:0]  updated;
   logic [1:0]        write_enable;
   logic [1:0]        write_address;
+  logic              offset_clk;
+  logic              taken_clk;
 
   // Transmit history and window
   far_window u_window (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .take   (take),
-    .code   (code),
-    .count  (count),
-    .offset (offset),
-    .window (window)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .take      (take),
+    .code      (code),
+    .count     (count),
+    .offset    (offset),
+    .window    (window)
   );
 
   // Detect a window move
-  always_ff @(posedge clk) begin
+  assign move = (offset != previous_offset);
+
+  // Gate the offset registers while the offset holds.
+  // The limits load together with previous_offset and the gate is open in reset, so they always match it.
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (!rst_n || move),
+    .test_enable (test_mode),
+    .gated_clk   (offset_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
     previous_offset <= offset;
   end
-
-  assign move = (offset != previous_offset);
 
   // Clear words 0 to 3, then wait until reads see the cleared words
   always_ff @(posedge clk) begin
@@ -74,18 +87,26 @@ module far_pair (
   assign clearing = !clear_phase[2];
   assign clear_idle = (clear_phase == 3'd7);
 
+  // Gate the symbol count except at a symbol, a move or a reset
+  clock_gate u_taken_gate (
+    .clk         (clk),
+    .enable      (!rst_n || move || (take && (taken != 12'hFFF))),
+    .test_enable (test_mode),
+    .gated_clk   (taken_clk)
+  );
+
   // Count symbols taken since the move
-  always_ff @(posedge clk) begin
+  always_ff @(posedge taken_clk) begin
     if (!rst_n) begin
       taken <= '0;
     end else if (move) begin
       taken <= '0;
-    end else if (take && (taken != 12'hFFF)) begin
+    end else begin
       taken <= taken + 12'd1;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge offset_clk) begin
     limit <= 12'(offset) + 12'd19;
     limit_less <= 12'(offset) + 12'd18;
   end
@@ -175,12 +196,13 @@ module far_pair (
 
   // Estimate from the newest ten window symbols
   far_filter u_filter (
-    .clk      (clk),
-    .rst_n    (rst_n),
-    .taps     (coefficients),
-    .codes    (window[9:0]),
-    .valid    (window_valid),
-    .estimate (estimate)
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .taps      (coefficients),
+    .codes     (window[9:0]),
+    .valid     (window_valid),
+    .estimate  (estimate)
   );
 
 endmodule

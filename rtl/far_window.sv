@@ -3,6 +3,7 @@
 module far_window (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             take,
   input  logic [3:0]       code,
   input  logic [10:0]      count,
@@ -26,6 +27,9 @@ module far_window (
   logic             write_request;
   logic             read_request;
   logic [3:0]       next_code;
+  logic             shift_clk;
+  logic             staging_clk;
+  logic             current_clk;
 
   // Locate the symbol entering the window
   assign window_index = count - offset;
@@ -59,11 +63,17 @@ module far_window (
     end
   end
 
+  // Gate the buffer and the window between symbols
+  clock_gate u_shift_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (shift_clk)
+  );
+
   // Collect eight codes, oldest in the low bits
-  always_ff @(posedge clk) begin
-    if (take) begin
-      write_buffer[count[2:0]] <= code;
-    end
+  always_ff @(posedge shift_clk) begin
+    write_buffer[count[2:0]] <= code;
   end
 
   history_ram u_history (
@@ -75,24 +85,34 @@ module far_window (
     .read_data    (read_data)
   );
 
+  // Gate the staging word except when a read word arrives
+  clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (read_issued),
+    .test_enable (test_mode),
+    .gated_clk   (staging_clk)
+  );
+
+  // Gate the current word except at the word boundary
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (take && (window_slot == 3'd7)),
+    .test_enable (test_mode),
+    .gated_clk   (current_clk)
+  );
+
   // Capture the word read and pass it on at the word boundary
-  always_ff @(posedge clk) begin
-    if (read_issued) begin
-      staging <= read_data;
-    end
+  always_ff @(posedge staging_clk) begin
+    staging <= read_data;
   end
 
-  always_ff @(posedge clk) begin
-    if (take && (window_slot == 3'd7)) begin
-      current <= staging;
-    end
+  always_ff @(posedge current_clk) begin
+    current <= staging;
   end
 
   // Shift the window on every symbol taken
-  always_ff @(posedge clk) begin
-    if (take) begin
-      window_register <= {window_register[17:0], next_code};
-    end
+  always_ff @(posedge shift_clk) begin
+    window_register <= {window_register[17:0], next_code};
   end
 
   // Window as after the sample of the symbol now in the input register
