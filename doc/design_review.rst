@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported faults that they
 could show. A second review of the plan added cases S1 to S5, and a review of the sign-off runs
-and their records added cases P1 to P5. Each row gives the failing case, its severity, the fix
+and their records added cases P1 to P5, and a reading of release 1.0 added H1 to H3. Each row gives the failing case, its severity, the fix
 now in *Echo and NEXT canceller: plan* or in the run records (or the reason for none), and the
 testbench run or flow run that covers it. Runs are named as in *Verification*, and flow runs as
 in the runs table.
@@ -249,3 +249,44 @@ Sign-off review
        its clock latency and skew, with what limits the worst path. The top's are from R14 and
        will be replaced after its rebuild.
      - sign-off R12, R14 and R16 (timing reports)
+
+Release 1.0 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - The hand-off constraints sourced the sign-off command's ``sdc.tcl`` from its install
+       path for the port budgets, so the chip's integrator could not read them without that
+       command.
+     - medium
+     - ``make handoff`` writes each level's constraints for each mode from the built layout as
+       plain SDC (port delays as numbers against their clock and a register's clock pin) and
+       reads each file alone in a timing session of the hand-off netlist, parasitics and
+       Liberty views, at every corner, with every port constrained.
+     - ``make handoff`` (its constraints check, and the negative test that removes one input
+       delay from a copy and must see the check fail) in the release run of 1.1
+   * - H2
+     - The top's timing views were written from the functional constraints only, and a view
+       drops the ``-through`` and ``-to`` exceptions, so the chip would time ``scan_out`` at
+       the core clock in the functional mode and left ``scan_in`` setup untimed in shift.
+     - medium
+     - The top's views are written for each mode and each corner
+       (``echo_canceller_MODE_CORNER.lib``), one corner a session, and *Chip integration*
+       (*Timing views and modes*) says which view serves which chip mode and that
+       the chip's functional constraints release ``scan_out``.
+     - ``make handoff`` in the release run of 1.1 (both manifests)
+   * - H3
+     - ``runs/signoff.csv`` held the figures of R14, R16 and R19 while the README's came from
+       R22, within the record tolerance but not from the release run.
+     - low
+     - The file is recorded again from the release run of 1.1, and the README names that run.
+     - the ``record`` check of the release run of 1.1
+
