@@ -2,6 +2,7 @@
 
 module coarse_replica (
   input  logic                  clk,
+  input  logic                  sum_clk,
   input  logic                  rst_n,
   input  logic [2:0][63:0]      coefficient_words,
   input  logic [11:0][3:0]      own_symbols,
@@ -43,14 +44,14 @@ module coarse_replica (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int pair = 0; pair < 12; pair++) begin
       pair_sum[pair] <= 14'(product[2 * pair]) + 14'(product[2 * pair + 1]);
     end
   end
 
   // Adder tree, in two halves
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     for (int half = 0; half < 2; half++) begin
       half_sum[half] <= 16'(pair_sum[6 * half]) + 16'(pair_sum[6 * half + 1]) + 16'(pair_sum[6 * half + 2])
                       + 16'(pair_sum[6 * half + 3]) + 16'(pair_sum[6 * half + 4]) + 16'(pair_sum[6 * half + 5]);

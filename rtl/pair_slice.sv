@@ -150,6 +150,7 @@ module pair_slice #(
   logic [4:0] filter_offset;
   logic [1:0] error_delay;
   logic [2:0] regressor_delay;
+  logic       regressor_delay_changed;
   logic [4:0] update_wait;
   logic [4:0] leak_offset;
 
@@ -163,6 +164,7 @@ module pair_slice #(
     delay_next <= delay_ahead;
     filter_offset <= delay_next - 5'd2;
     regressor_delay <= 3'(update_wait - 5'd3);
+    regressor_delay_changed <= 3'(update_wait - 5'd3) != regressor_delay;
     leak_offset <= 5'((7'd3 * (7'(delay_next) + 7'd1) + 7'd2) >> 2);
   end
 
@@ -188,16 +190,18 @@ module pair_slice #(
   symbol_history #(
     .FINE_TAPS (FINE_TAPS)
   ) u_symbol_history (
-    .clk              (core_clk),
-    .rst_n            (rst_n),
-    .accepting        (accepting),
-    .symbol_valid     (sym_valid),
-    .symbol_data      (sym_data),
-    .regressor_delay  (regressor_delay),
-    .own_symbols      (own_history),
-    .other_symbols    (other_history),
-    .coarse_regressor (coarse_regressor),
-    .ready            (ready)
+    .clk                     (core_clk),
+    .rst_n                   (rst_n),
+    .test_mode               (test_mode),
+    .accepting               (accepting),
+    .symbol_valid            (sym_valid),
+    .symbol_data             (sym_data),
+    .regressor_delay         (regressor_delay),
+    .regressor_delay_changed (regressor_delay_changed),
+    .own_symbols             (own_history),
+    .other_symbols           (other_history),
+    .coarse_regressor        (coarse_regressor),
+    .ready                   (ready)
   );
 
   // Coefficient macros, read one edge ahead at ph(n-2) + 2
@@ -233,6 +237,18 @@ module pair_slice #(
     coefficient_words <= read_data;
   end
 
+  // Gate the adder trees of both filters while the slice is not ready.
+  // Their sums then go stale, but they reach the ports only through the
+  // sample-ready multiplexers, which pass zeros in those cycles.
+  logic sum_clock;
+
+  clock_gate u_sum_gate (
+    .clk         (core_clk),
+    .enable      (ready),
+    .test_enable (test_mode),
+    .gated_clk   (sum_clock)
+  );
+
   // Coarse replica
   logic [2:0][3:0][3:0] coarse_other_symbols;
   logic [7:0]           truncation_error;
@@ -245,6 +261,7 @@ module pair_slice #(
 
   coarse_replica u_coarse_replica (
     .clk               (core_clk),
+    .sum_clk           (sum_clock),
     .rst_n             (rst_n),
     .coefficient_words (coefficient_words[2:0]),
     .own_symbols       (own_history[11:0]),
@@ -262,6 +279,7 @@ module pair_slice #(
 
   truncation_filter u_truncation_filter (
     .clk              (core_clk),
+    .test_mode        (test_mode),
     .coefficient_word (coefficient_words[3]),
     .truncation_error (truncation_error),
     .filter_offset    (filter_offset),
@@ -289,7 +307,7 @@ module pair_slice #(
   fine_canceller #(
     .FINE_TAPS (FINE_TAPS)
   ) u_fine_canceller (
-    .clk               (core_clk),
+    .clk               (sum_clock),
     .coefficient_words (fine_words),
     .own_symbols       (own_history[OWN_TAPS-1:0]),
     .other_symbols     (fine_other_symbols),

@@ -5,10 +5,12 @@ module symbol_history #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  accepting,
   input  logic                  symbol_valid,
   input  logic [15:0]           symbol_data,
   input  logic [2:0]            regressor_delay,
+  input  logic                  regressor_delay_changed,
   output logic [FINE_TAPS-10:0][3:0] own_symbols,
   output logic [2:0][10:0][3:0] other_symbols,
   output logic [23:0][3:0]      coarse_regressor,
@@ -21,16 +23,24 @@ module symbol_history #(
   logic [5:0]          taken_count;
   logic [23:0][3:0]    regressor_stay;
   logic [23:0][3:0]    regressor_move;
+  logic                history_clock;
+  logic                regressor_clock;
 
   assign take = symbol_valid & accepting;
 
+  // Gate the history registers between symbols
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_mode),
+    .gated_clk   (history_clock)
+  );
+
   // Shift all four pairs
-  always_ff @(posedge clk) begin
-    if (take) begin
-      own_history <= {own_history[40:0], symbol_data[3:0]};
-      for (int pair = 0; pair < 3; pair++) begin
-        other_history[pair] <= {other_history[pair][32:0], symbol_data[4*pair+4 +: 4]};
-      end
+  always_ff @(posedge history_clock) begin
+    own_history <= {own_history[40:0], symbol_data[3:0]};
+    for (int pair = 0; pair < 3; pair++) begin
+      other_history[pair] <= {other_history[pair][32:0], symbol_data[4*pair+4 +: 4]};
     end
   end
 
@@ -74,8 +84,18 @@ module symbol_history #(
     end
   end
 
+  // Gate the coarse regressors while the history and the delay hold.
+  // Between symbols they hold the taps of the previous delay, so the gate
+  // opens for one edge after the delay changes.
+  clock_gate u_regressor_gate (
+    .clk         (clk),
+    .enable      (take | regressor_delay_changed),
+    .test_enable (test_mode),
+    .gated_clk   (regressor_clock)
+  );
+
   // Register them as after this edge; only the last mux waits for the port
-  always_ff @(posedge clk) begin
+  always_ff @(posedge regressor_clock) begin
     coarse_regressor <= take ? regressor_move : regressor_stay;
   end
 

@@ -2,6 +2,7 @@
 
 module truncation_filter (
   input  logic             clk,
+  input  logic             test_mode,
   input  logic [63:0]      coefficient_word,
   input  logic [7:0]       truncation_error,
   input  logic [4:0]       filter_offset,
@@ -19,11 +20,21 @@ module truncation_filter (
   logic signed [15:0] product [8];
   logic signed [16:0] pair_sum [4];
   logic signed [18:0] total;
+  logic               history_clock;
 
   assign history = {history_older, truncation_error};
 
-  // Shift the error history every cycle
-  always_ff @(posedge clk) begin
+  // Gate the error history while every entry is zero, since a shift then
+  // changes nothing
+  clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (|history),
+    .test_enable (test_mode),
+    .gated_clk   (history_clock)
+  );
+
+  // Shift the error history
+  always_ff @(posedge history_clock) begin
     history_older <= history[41:0];
   end
 
