@@ -3,6 +3,7 @@
 module loop_delay_meter (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // Start command
   input  logic        start,
@@ -68,6 +69,9 @@ module loop_delay_meter (
   logic [26:0]      scaled;
   logic             probe_sent;
 
+  logic             clock_enable;
+  logic             meter_clock;
+
   // Probe of the next DAC edge
   assign probe_enable = window_open ? 4'd1 << pair : 4'd0;
   assign probe_negative = second_half ? lfsr[0] : !lfsr[0];
@@ -76,8 +80,21 @@ module loop_delay_meter (
   assign window_last = (16'd1 << exponent) - 16'd1;
   assign busy = state != IDLE;
 
+  // Gate the meter's registers while it is idle
+  // The count clears on the first idle cycle, so it keeps the gate open for that edge. The flags are
+  // in the enable as well, so that it covers every write even from a state the sequence never reaches.
+  assign clock_enable = !rst_n || start || busy || (count != 16'd0) || window_open || accumulating || scanning
+                        || candidate_valid;
+
+  clock_gate u_meter_gate (
+    .clk         (clk),
+    .enable      (clock_enable),
+    .test_enable (test_mode),
+    .gated_clk   (meter_clock)
+  );
+
   // Sequence: lead, window, tail, scan
-  always_ff @(posedge clk) begin
+  always_ff @(posedge meter_clock) begin
     if (!rst_n) begin
       state <= IDLE;
       count <= 16'd0;
@@ -142,7 +159,7 @@ module loop_delay_meter (
   // Measurement settings and probe sequence
   // The second half repeats the first half negated, so the probes sum to zero and a steady
   // DAC code adds nothing to any lag.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge meter_clock) begin
     if (start) begin
       pair <= start_pair;
       exponent <= start_exponent;
@@ -181,7 +198,7 @@ module loop_delay_meter (
   // Correlate over 32 lags, then rotate through lag 0 for the scan
   // Each accumulator adds in two halves; the upper half takes the carry and sign one edge later,
   // and the extra tail edge with no probe settles the last of them before the scan.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge meter_clock) begin
     for (int l = 0; l < 32; l++) begin
       logic [10:0] term;
       logic [13:0] low_sum;
@@ -211,6 +228,10 @@ module loop_delay_meter (
     candidate_negated <= -27'($signed(lag_zero));
     candidate_magnitude <= lag_zero[25] ? -lag_zero : lag_zero;
     candidate_lag <= count[4:0];
+  end
+
+  // Keep the best candidate
+  always_ff @(posedge meter_clock) begin
     if (candidate_valid && (candidate_lag == 5'd0 || candidate_magnitude > best_magnitude)) begin
       best_negated <= candidate_negated;
       best_magnitude <= candidate_magnitude;
@@ -218,7 +239,7 @@ module loop_delay_meter (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge meter_clock) begin
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
@@ -230,7 +251,7 @@ module loop_delay_meter (
   assign gain_shift = exponent - 4'd6;
   assign scaled = $signed(best_negated) >>> gain_shift;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge meter_clock) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       lag <= 5'd0;

@@ -19,6 +19,7 @@ module settings_transfer #(
   // Core side
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic             core_command_done,
   output logic [WIDTH-1:0] core_settings,
   output logic [2:0]       core_command,
@@ -45,6 +46,7 @@ module settings_transfer #(
   logic                  first_set;
   logic                  command_running;
   logic                  take;
+  logic                  settings_clock;
 
   // Synchronize both toggles
   sync_cell u_request_sync (
@@ -110,7 +112,6 @@ module settings_transfer #(
       acknowledge <= request_core;
       first_set <= 1'b1;
       command_running <= 1'b0;
-      core_settings <= DEFAULTS;
       core_command <= 3'd0;
       core_gain_load <= 4'd0;
     end else begin
@@ -120,7 +121,6 @@ module settings_transfer #(
         seen <= request_core;
         first_set <= 1'b0;
         command_running <= |held[WIDTH+2:WIDTH];
-        core_settings <= held[WIDTH-1:0];
         core_command <= held[WIDTH+2:WIDTH];
         core_gain_load <= held[WIDTH+6:WIDTH+3] | {4{first_set}};
       end else if (command_running) begin
@@ -130,6 +130,22 @@ module settings_transfer #(
       end else begin
         acknowledge <= seen;
       end
+    end
+  end
+
+  // Gate the settings register between sets
+  clock_gate u_settings_gate (
+    .clk         (core_clk),
+    .enable      (take || !core_rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (settings_clock)
+  );
+
+  always_ff @(posedge settings_clock) begin
+    if (!core_rst_n) begin
+      core_settings <= DEFAULTS;
+    end else begin
+      core_settings <= held[WIDTH-1:0];
     end
   end
 

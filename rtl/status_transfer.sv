@@ -6,6 +6,7 @@ module status_transfer #(
   // Core side
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             test_mode,
   input  logic [WIDTH-1:0] core_status,
 
   // Ring side
@@ -20,6 +21,7 @@ module status_transfer #(
   logic             acknowledge_core;
   logic [WIDTH-1:0] held;
   logic             send;
+  logic             held_clock;
 
   // Synchronize both toggles
   sync_cell u_request_sync (
@@ -45,11 +47,16 @@ module status_transfer #(
     end
   end
 
-  // Keep the last snapshot through a core reset
-  always_ff @(posedge core_clk) begin
-    if (core_rst_n && send) begin
-      held <= core_status;
-    end
+  // Keep the last snapshot through a core reset, with the clock gated between snapshots
+  clock_gate u_held_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_n && send),
+    .test_enable (test_mode),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held <= core_status;
   end
 
   // Capture on a new toggle
