@@ -27,9 +27,8 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -recover_power 100 -setup_margin $setup_margin
-# Hold on global routes read 4 to 5 ps better than on the extracted wires in the trials of
-# release 1.1, so 4 ps more is kept; the 10 ps stay for the top's flat timing
-repair_timing -hold -hold_margin [expr {$hold_margin + 4}]
+# Hold on global routes reads better than on the extracted wires, by the level's own figure
+repair_timing -hold -hold_margin [expr {$hold_margin + $route_hold_extra}]
 detailed_placement
 global_route -end_incremental
 repair_antennas

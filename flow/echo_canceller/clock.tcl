@@ -22,3 +22,5 @@ set macro_clock_levels_up 2
 # Repair margins, as in the partitions
 set setup_margin 10
 set hold_margin 10
+# Hold on global routes read 9 ps better than on the extracted wires in the trials of release 1.1
+set route_hold_extra 12

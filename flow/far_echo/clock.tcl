@@ -19,3 +19,5 @@ set macro_clock_levels_up 2
 # Repair margins: hold keeps 10 ps for the flat timing of the top
 set setup_margin 10
 set hold_margin 10
+# Hold on global routes read 4 to 5 ps better than on the extracted wires in the trials of release 1.1
+set route_hold_extra 4
