@@ -9,12 +9,12 @@ OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 SCAN_FLOP = "SDFHx1_ASAP7_75t_R"
 
 # Update conditions that the change gates. Each is found in the database from a register
-# that feeds it alone, and its polarity says whether the net is the condition or its
-# complement.
+# that feeds it alone and holds the condition low while it is low; the change's script reads
+# from the gate's function whether that gate gives the condition or its complement.
 UPDATE_GATES = [
-    ("coarse", "u_coefficient_update.coarse_level_valid$_DFF_P_", "true", "u_coefficient_update.coarse_level_clip$_DFF_P_"),
-    ("fine", "u_coefficient_update.fine_enable_word$_DFF_P_", "true", "u_coefficient_update.error_clip_3$_DFF_P_"),
-    ("truncation", "u_coefficient_update.truncation_enable_word$_DFF_P_", "complement",
+    ("coarse", "u_coefficient_update.coarse_level_valid$_DFF_P_", "u_coefficient_update.coarse_level_clip$_DFF_P_"),
+    ("fine", "u_coefficient_update.fine_enable_word$_DFF_P_", "u_coefficient_update.error_clip_3$_DFF_P_"),
+    ("truncation", "u_coefficient_update.truncation_enable_word$_DFF_P_",
      "u_coefficient_update.error_clip_3$_DFF_P_"),
 ]
 
@@ -107,7 +107,7 @@ def main():
         return boundary.get(net, f"new:{net}")
 
     with open(args.output, "w") as out:
-        out.write("# cell NAME MASTER [ANCHOR]; pin NAME PIN NET; gate GROUP REGISTER POLARITY CLIP_REGISTER\n")
+        out.write("# cell NAME MASTER [ANCHOR]; pin NAME PIN NET; gate GROUP REGISTER CLIP_REGISTER\n")
         for name in new_cells:
             master, pins = cells[name]
             if is_register(master):
@@ -121,10 +121,10 @@ def main():
                 if pin == "CLK":
                     continue
                 out.write(f"pin {name} {pin} {net_reference(net)}\n")
-        for group, register, polarity, clip in UPDATE_GATES:
+        for group, register, clip in UPDATE_GATES:
             if clip not in new_registers:
                 sys.exit(f"new_cells: {clip} is not a new register")
-            out.write(f"gate {group} {register} {polarity} {clip}\n")
+            out.write(f"gate {group} {register} {clip}\n")
 
     flops = sum(1 for name in new_cells if is_register(cells[name][0]))
     gates = len(new_cells) - flops

@@ -99,9 +99,11 @@ proc functional_loads {net} {
 }
 
 # Update condition fed by a register: follow buffers and inverters from its output to the
-# first gate with more inputs, and return that gate
+# first gate with more inputs, and return that gate, its input pin and the value on that pin
+# while the register holds 0 (its QN is 1)
 proc update_gate {register} {
   set net [[[find_instance $register] findITerm QN] getNet]
+  set value 1
   while 1 {
     set loads [functional_loads $net]
     if {[llength $loads] != 1} {
@@ -111,10 +113,48 @@ proc update_gate {register} {
     set inst [[lindex $loads 0] getInst]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      return $inst
+      return [list $inst [[[lindex $loads 0] getMTerm] getName] $value]
+    }
+    if {[regexp {^(INV|CKINV)} $master]} {
+      set value [expr {1 - $value}]
     }
     set net [[$inst findITerm Y] getNet]
   }
+}
+
+# Whether a gate's output is the update condition (true) or its complement, from its Liberty
+# function: with the register at 0 the condition is 0, so the output must be constant over
+# every value of the other inputs
+proc gate_polarity {inst pin value} {
+  set master [[$inst getMaster] getName]
+  set function [get_property [lindex [get_lib_pins */$master/Y] 0] function]
+  set inputs {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    set name [$mterm getName]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL" && $name ne $pin} {
+      lappend inputs $name
+    }
+  }
+  set expression [string map {* " && " + " || " ^ " ^ " ! " !"} $function]
+  set expression [regsub -all {\m([A-Z][A-Z0-9]*)\M} $expression {$pins(\1)}]
+  set outputs {}
+  for {set code 0} {$code < (1 << [llength $inputs])} {incr code} {
+    array unset pins
+    set pins($pin) $value
+    set bit 0
+    foreach name $inputs {
+      set pins($name) [expr {($code >> $bit) & 1}]
+      incr bit
+    }
+    lappend outputs [expr "([subst -nocommands -nobackslashes $expression]) ? 1 : 0"]
+  }
+  set outputs [lsort -unique $outputs]
+  if {$outputs eq {0}} {
+    return true
+  } elseif {$outputs eq {1}} {
+    return complement
+  }
+  error "eco: [$inst getName] ($master, $function) does not hold with $pin at $value"
 }
 
 # Track the edits for the incremental router
@@ -195,8 +235,9 @@ foreach {inst anchor} $anchors {
 
 # Gate the update conditions with their clip flags
 foreach gate $gates {
-  lassign $gate group register polarity clip
-  set driver [update_gate $register]
+  lassign $gate group register clip
+  lassign [update_gate $register] driver pin value
+  set polarity [gate_polarity $driver $pin $value]
   set output [$driver findITerm Y]
   set update_net [$output getNet]
   set clip_net [[[find_instance $clip] findITerm QN] getNet]
@@ -227,7 +268,7 @@ foreach gate $gates {
   $inst setLocation $x $y
   lappend new_insts $inst
   lappend located $inst
-  puts "eco: $group update [$update_net getName] from [$driver getName] ([[$driver getMaster] getName]) gated by [$clip_net getName]"
+  puts "eco: $group update [$update_net getName] from [$driver getName] ([[$driver getMaster] getName], $polarity) gated by [$clip_net getName]"
 }
 
 # Write the reference netlist and stop, in the netlist-only run
