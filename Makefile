@@ -115,17 +115,18 @@ signoff-pair_slice_eco:
 # Every level of both revisions from synthesis to GDS: the partitions and their views ahead of
 # the top, whose synthesis reads those views, then the late-change slice and its top. Sign-off
 # runs the three partitions side by side, then the two tops, whose levels check reads the
-# partitions' runs, each phase sharing the machine's cores between its runs. Every run goes ahead when another fails, and the target fails at the end.
+# partitions' runs, each phase sharing the machine's cores between its runs. Every run goes
+# ahead when another fails, the late change's steps too, and the target fails at the end.
 SIGNOFF_CORES ?= $(shell nproc)
 SIGNOFF_PARTITIONS := $(PARTITIONS) pair_slice_eco
 SIGNOFF_TOPS := $(TOP_LEVEL) echo_canceller_eco
 signoff:
 	$(MAKE) --no-print-directory -j2 $(PARTITIONS:%=views-%)
 	$(MAKE) --no-print-directory gds-$(TOP_LEVEL)
-	$(MAKE) --no-print-directory eco-golden eco-equivalence
-	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_NETLIST=build/eco/golden/golden.v
-	$(MAKE) --no-print-directory eco-top
 	@status=0; \
+	$(MAKE) --no-print-directory eco-golden eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_NETLIST=build/eco/golden/golden.v || status=1; \
+	$(MAKE) --no-print-directory eco-top || status=1; \
 	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_PARTITIONS:%=signoff-%) \
 	  SIGNOFF_THREADS=$$(( $(SIGNOFF_CORES) / 3 )) || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_TOPS:%=signoff-%) \
