@@ -115,23 +115,31 @@ signoff-pair_slice_eco:
 # Every level of both revisions from synthesis to GDS: the partitions and their views ahead of
 # the top, whose synthesis reads those views, then the late-change slice and its top. Sign-off
 # runs the three partitions side by side, then the two tops, whose levels check reads the
-# partitions' runs, each phase sharing the machine's cores between its runs. Every run goes
-# ahead when another fails, the late change's steps too, and the target fails at the end.
+# partitions' runs, each phase sharing the machine's cores between its runs. The late change's
+# two equivalence checks run beside the partitions' sign-off, and the own checks that read no
+# sign-off run beside the tops'. Every run goes ahead when another fails, and the target fails
+# at the end.
 SIGNOFF_CORES ?= $(shell nproc)
 SIGNOFF_PARTITIONS := $(PARTITIONS) pair_slice_eco
 SIGNOFF_TOPS := $(TOP_LEVEL) echo_canceller_eco
+ECO_EQUIVALENCE_LOGS := $(BUILD)/logs/eco-equivalence-final.log $(BUILD)/logs/eco-equivalence-golden.log
 signoff:
 	$(MAKE) --no-print-directory -j2 $(PARTITIONS:%=views-%)
 	$(MAKE) --no-print-directory gds-$(TOP_LEVEL)
-	@status=0; \
-	$(MAKE) --no-print-directory eco-golden eco-equivalence || status=1; \
-	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_NETLIST=build/eco/golden/golden.v || status=1; \
-	$(MAKE) --no-print-directory eco-top || status=1; \
+	@mkdir -p $(BUILD)/logs; status=0; \
+	$(MAKE) --no-print-directory eco-golden eco-top || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence > $(word 1,$(ECO_EQUIVALENCE_LOGS)) 2>&1 & final=$$!; \
+	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_NETLIST=build/eco/golden/golden.v \
+	  > $(word 2,$(ECO_EQUIVALENCE_LOGS)) 2>&1 & golden=$$!; \
 	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_PARTITIONS:%=signoff-%) \
 	  SIGNOFF_THREADS=$$(( $(SIGNOFF_CORES) / 3 )) || status=1; \
+	wait $$final || status=1; wait $$golden || status=1; \
+	grep -h -E '^eqcheck|Verdict' $(ECO_EQUIVALENCE_LOGS); \
+	$(MAKE) --no-print-directory own-checks-layout > $(BUILD)/logs/own-checks-layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_TOPS:%=signoff-%) \
 	  SIGNOFF_THREADS=$$(( $(SIGNOFF_CORES) / 2 )) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	wait $$layout || status=1; tail -n 1 $(BUILD)/logs/own-checks-layout.log; \
+	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
 	if [ $$status -eq 0 ]; then echo "signoff: every level and own check passed"; \
 	else echo "signoff: a level or an own check failed"; fi; exit $$status
 

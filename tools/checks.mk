@@ -7,17 +7,20 @@ CHECK_YOSYS ?= yosys
 CHECK_STA ?= sta
 CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 
-.PHONY: own-checks scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco check-targets check-targets-eco \
+.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco check-targets check-targets-eco \
   grid-frozen-eco
 
-# Run every check, so that one failure does not hide the others, and fail at the end
-own-checks:
+# Run every check, so that one failure does not hide the others, and fail at the end. The
+# checks of the layouts read no sign-off run; the targets checks read the sign-off runs.
+OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco grid-frozen-eco
+OWN_CHECKS_SIGNOFF := check-targets check-targets-eco
+own-checks own-checks-layout own-checks-signoff:
 	@status=0; \
-	for check in scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco check-targets check-targets-eco \
-	  grid-frozen-eco; do \
+	for check in $(if $(filter own-checks-signoff,$@),,$(OWN_CHECKS_LAYOUT)) \
+	  $(if $(filter own-checks-layout,$@),,$(OWN_CHECKS_SIGNOFF)); do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "own-checks: PASS"; else echo "own-checks: FAIL"; fi; exit $$status
+	if [ $$status -eq 0 ]; then echo "$@: PASS"; else echo "$@: FAIL"; fi; exit $$status
 
 # Scan shift through every chain of the final netlists, in Verilator with cells read from Liberty
 scan-shift:
