@@ -127,7 +127,7 @@ signoff:
 	$(MAKE) --no-print-directory -j2 $(PARTITIONS:%=views-%)
 	$(MAKE) --no-print-directory gds-$(TOP_LEVEL)
 	@mkdir -p $(BUILD)/logs; status=0; \
-	$(MAKE) --no-print-directory eco-golden eco-top || status=1; \
+	$(MAKE) --no-print-directory eco-golden eco eco-top || status=1; \
 	$(MAKE) --no-print-directory eco-equivalence > $(word 1,$(ECO_EQUIVALENCE_LOGS)) 2>&1 & final=$$!; \
 	$(MAKE) --no-print-directory eco-equivalence ECO_EQUIV_NETLIST=build/eco/golden/golden.v \
 	  > $(word 2,$(ECO_EQUIVALENCE_LOGS)) 2>&1 & golden=$$!; \
