@@ -2,8 +2,8 @@ Chip integration
 ================
 
 The block ``echo_canceller`` is the echo and NEXT canceller of one 10GBASE-T port, a hardened
-macro of 529.20 x 211.68 um in the ASAP7 kit. Your chip places four copies, one per port. Each
-copy leaves a square of 115.94 um at one corner free for that port's sample-clock PLL, which
+macro of 524.02 x 209.52 um in the ASAP7 kit. Your chip places four copies, one per port. Each
+copy leaves a square of 114.78 um at one corner free for that port's sample-clock PLL, which
 drives the block's ``core_clk``. The copies talk to each other only over the register ring.
 This guide tells you what you receive, how to place and connect the copies, and which figures
 are estimates. The function, ports and registers are in *Interface*, and the pipeline and
@@ -115,23 +115,23 @@ placement. Every orientation moves the keep-out, and the PLL with it, to another
      - Edges
    * - R0
      - south-east
-     - x 413.26 to 529.20, y 0 to 115.94
+     - x 409.23 to 524.02, y 0 to 114.78
      - converters south, symbols and cancelled samples north, ring and test west
    * - MY
      - south-west
-     - x 0 to 115.94, y 0 to 115.94
+     - x 0 to 114.78, y 0 to 114.78
      - converters south, symbols and cancelled samples north, ring and test east
    * - MX
      - north-east
-     - x 413.26 to 529.20, y 95.74 to 211.68
+     - x 409.23 to 524.02, y 94.74 to 209.52
      - converters north, symbols and cancelled samples south, ring and test west
    * - R180
      - north-west
-     - x 0 to 115.94, y 95.74 to 211.68
+     - x 0 to 114.78, y 94.74 to 209.52
      - converters north, symbols and cancelled samples south, ring and test east
 
 In every orientation the PLL sits in the keep-out, and ``core_clk`` enters on the converters'
-edge 1.98 um outside the keep-out's side (x = 411.28 um in R0). The ADC and DAC pins stay on the
+edge 1.98 um outside the keep-out's side (x = 407.24 um in R0). The ADC and DAC pins stay on the
 edge that meets the keep-out, so the converters of a port lie along the same edge as its PLL.
 The static drop figures hold only if your feed straps cross the block where the analysis put
 them (see *Supply*), so mirror that position with the block.

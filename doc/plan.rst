@@ -586,11 +586,12 @@ the cells that the requirements estimated.
 Die
 ~~~
 
-The die is 529.20 x 211.68 um, 2.5 times as wide as it is tall. A square keep-out of
-115.94 um (12.0% of the rectangle) at the south-east corner is reserved for the sample-clock PLL;
-placement and routing blockages cover it on every layer. The north row (two slices, the far-echo
-partition, two 11.88 um channels and the edge margins) sets the height, and the width follows
-from the 2.5 to 1 ratio.
+The die is 524.02 x 209.52 um, 2.5 times as wide as it is tall. A square keep-out of
+114.78 um (12.0% of the rectangle) at the south-east corner is reserved for the sample-clock PLL;
+placement and routing blockages cover it on every layer. The two slice rows (with the edge
+margins and a 6.48 um channel between them) set the height, and the width follows from the 2.5
+to 1 ratio. In release 1.0, with wider slices, the north row set the height, and the die was
+529.20 x 211.68 um.
 
 .. list-table::
    :header-rows: 1
@@ -601,33 +602,33 @@ from the 2.5 to 1 ratio.
      - Orientation
    * - ``u_slice_a``
      - 6.05, 6.48
-     - 161.78 x 95.04
+     - 156.87 x 95.04
      - R0
    * - ``u_slice_b``
-     - 179.71, 6.48
-     - 161.78 x 95.04
+     - 174.53, 6.48
+     - 156.87 x 95.04
      - R0
    * - ``u_slice_c``
-     - 6.05, 110.16
-     - 161.78 x 95.04
+     - 6.05, 108.00
+     - 156.87 x 95.04
      - R0
    * - ``u_slice_d``
-     - 179.71, 110.16
-     - 161.78 x 95.04
+     - 174.53, 108.00
+     - 156.87 x 95.04
      - R0
    * - ``u_far_echo``
-     - 353.38, 123.12
-     - 167.29 x 81.54
+     - 343.01, 123.12
+     - 167.29 x 78.30
      - R0
    * - top logic region
-     - 341.5 to 413.3 in x, south edge
-     - about 72 x 110
+     - 331.4 to 409.2 in x, south edge
+     - about 78 x 108
      -
 
-The channels are 11.88 um between slices A and B, between C and D and between D and the far-echo
-partition, 8.64 um between the two rows, and 7.18 um between the far-echo partition and the
+The channels are 11.61 um between slices A and B, between C and D and between D and the far-echo
+partition, 6.48 um between the two rows, and 8.34 um between the far-echo partition and the
 keep-out, so none is wider than 12 um. The loop-delay meter is fenced into a 43.2 um square of
-the top logic region, from x = 367.9 um and y = 6.48 um, beside the keep-out and level with the
+the top logic region, from x = 363.9 um and y = 6.48 um, beside the keep-out and level with the
 south slices, near the ADC and DAC pins and the clock entry. ADC and DAC pins are on the south edge west of the
 keep-out, symbols and cancelled samples on the north edge, and the ring, resets and scan on the
 west edge. ``core_clk`` enters at the keep-out's west side.

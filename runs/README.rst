@@ -288,3 +288,26 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - as R22
      - :doc:`r22-release`
+   * - R24
+     - every level, base revision
+     - 62a7bc9
+     - release 1.0's layouts rebuilt, sign-off power check alone (``power_mw`` equal to R22's)
+     -
+     -
+     -
+     -
+     -
+     - as R22
+     - :doc:`r24-power-diagnosis`
+   * - R25
+     - every level, trials in copies of the tree
+     - 6e87625 to 4f7f515
+     - flow settings, clock gates and outlines for power, judged by the router's estimate and,
+       for slA, farA and rc1, the sign-off power check alone
+     - rc1 final: +8.5 / +3.8 / +6.1
+     - 0
+     - rc1 final: +13.8 / +9.6 / +5.0
+     -
+     -
+     - rc1: 6,300 / 4,874 / 2,590
+     - :doc:`r25-power-trials`
