@@ -64,9 +64,23 @@ proc reference_net {reference} {
       return $net
     }
     reg {
+      # Tap the register through a buffer of its own beside it, so that the new logic adds one
+      # pin's load to the register's timed paths and not its wires
+      if {[info exists ::tap_net($name)]} {
+        return $::tap_net($name)
+      }
       set pin [lindex [split $name /] end]
       set inst [find_instance [string range $name 0 end-[expr {[string length $pin] + 1}]]]
-      return [[$inst findITerm $pin] getNet]
+      set index [array size ::tap_net]
+      set tap [odb::dbInst_create $::block [$::db findMaster BUFx2_ASAP7_75t_R] eco_tap_$index]
+      set tap_net [odb::dbNet_create $::block eco_tap_net_$index]
+      connect_pin $tap A [[$inst findITerm $pin] getNet]
+      connect_pin $tap Y $tap_net
+      $tap setLocation {*}[$inst getLocation]
+      lappend ::new_insts $tap
+      lappend ::located $tap
+      set ::tap_net($name) $tap_net
+      return $tap_net
     }
   }
   error "eco: bad reference $reference"
