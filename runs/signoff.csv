@@ -8,6 +8,7 @@ echo_canceller,die_area_um2,109792
 echo_canceller,excepted_endpoints,1272
 echo_canceller,exceptions,14
 echo_canceller,hold_slack_ns,0.008712
+echo_canceller,logic_power_mw,3.37774
 echo_canceller,max_delays_ns,10.937
 echo_canceller,period_ns,0.937
 echo_canceller,power_mw,175.278
@@ -41,6 +42,7 @@ far_echo,die_area_um2,13099
 far_echo,excepted_endpoints,0
 far_echo,exceptions,4
 far_echo,hold_slack_ns,0.008458
+far_echo,logic_power_mw,14.882
 far_echo,period_ns,0.937
 far_echo,power_mw,89.1638
 far_echo,setup_slack_ns,0.011108
@@ -56,6 +58,7 @@ pair_slice,die_area_um2,14908.9
 pair_slice,excepted_endpoints,0
 pair_slice,exceptions,4
 pair_slice,hold_slack_ns,0.013416
+pair_slice,logic_power_mw,18.9234
 pair_slice,period_ns,0.937
 pair_slice,power_mw,85.4013
 pair_slice,setup_slack_ns,0.019773
