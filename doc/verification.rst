@@ -264,3 +264,28 @@ raise the sign-off's counts, which are these in the clean run R20 and again in t
 
 The far-echo partition stays exactly at its control bar, because all six of its control
 survivors are equivalent.
+
+Release 1.1 adds clock gates behind the wrapper in the top, the slice and the far-echo
+partition, so the draws change. The mutant checks of each level's RTL before its layouts, and
+the release run R26 for the two partitions, gave these counts: the slice 28 of 30 and 18 of 20,
+the far-echo partition 29 of 30 and 15 of 20, and the top 30 of 30 and 16 of 20. The slice's
+survivors 22, 23 and 92 and the far-echo partition's 19, 91, 94, 96, 97 and 105 are the mutants
+argued above under their new numbers. Three survivors are new:
+
+``pair_slice`` 94: symbol_history.sv line 92, ``regressor_delay_changed`` stuck at 1 in the enable of the regressor gate
+   The gate then opens in every cycle. The registers take ``regressor_stay`` in a cycle with no
+   symbol taken, and that equals what they hold once the delay has stood for a cycle, so only a
+   gate that is open too often results, with the same values.
+
+``echo_canceller`` 102: loop_delay_meter.sv line 86, ``count != 16'd0`` inverted in the meter gate's enable
+   The gate then opens while the meter is idle with a count of 0, and closes on the one idle edge
+   that clears the count after a result. The count then holds 34 until the next start clears
+   it. While the meter is idle the count reaches only ``candidate_lag``, which the search for the
+   best candidate reads only with ``candidate_valid``, and that is low while idle.
+
+``echo_canceller`` 99: settings_transfer.sv line 139, ``!core_rst_n`` stuck at 1 in the settings gate's enable
+   This one is not equivalent. The gate then opens in every cycle, and since the gated register
+   has no hold multiplexer, ``core_settings`` follows ``held`` from the first edge after a new
+   settings word arrives, a few cycles before the transfer takes it. No bench run reads the
+   settings in those cycles, and the bench is locked for release 1.1, so the survivor stays a
+   listed miss.
