@@ -58,6 +58,11 @@ read them. Where a check fails, the manifest lists the problem,
 For release 1.0 (commit 6671ccc), ``make handoff`` ran in the checkout of the release run R22,
 after its sign-off, and both manifests passed with 36 files each on a clean tree.
 
+The outlines, pin positions and pin table in this guide are those of release 1.1's layouts
+(built in R26), which are smaller than 1.0's. The timing, clock arrival and drop figures that
+name R22 are release 1.0's; they will be restated from 1.1's release run, which has not passed
+yet (see the README's *Open*).
+
 The three parasitic files of a level are identical, since one set of RC rules serves every
 corner in this kit.
 

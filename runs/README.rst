@@ -311,3 +311,26 @@ launching clock pin or the input's external delay to the endpoint).
      -
      - rc1: 6,300 / 4,874 / 2,590
      - :doc:`r25-power-trials`
+   * - R26
+     - both revisions, every level
+     - 702aa94 (record file 0065c2a, then 452cdd4)
+     - first release run of 1.1, make signoff with release bars, FAIL: partitions on the record
+       file alone, the top on DRC and static drop, the late change on setup and slew
+     - +19.8 / +11.1 / +24.6; eco -43.1
+     - 0
+     - +13.4 / +8.5 / +8.7
+     -
+     - top: 455 (power grid)
+     - 6,202 / 4,800 / 2,440
+     - :doc:`r26-release-1-1`
+   * - R27
+     - ``pair_slice-eco``
+     - 14655d6 (script), a base layout of R26's content
+     - whole sign-off without release bars, FAIL on slew at the decode's last gate
+     - +19.8
+     - 0
+     - +13.4
+     -
+     -
+     - 6,206
+     - :doc:`r26-release-1-1`
