@@ -4,6 +4,9 @@ source [file join [file dirname [file dirname [file normalize [info script]]]] f
 source $flow_dir/common/procs.tcl
 source $flow_dir/$level/clock.tcl
 
+# Slew and capacitance margin, in percent, of the drive repair on the new cells' nets
+set eco_slew_margin 30
+
 # With ECO_NETLIST the same change is made on the base synthesized netlist alone, which then
 # serves as the revision's reference netlist; nothing is placed or routed
 set golden [info exists ::env(ECO_NETLIST)]
@@ -359,6 +362,95 @@ foreach inst [$block getInsts] {
 }
 check_placement
 puts "eco: [llength $new_insts] new cells placed"
+
+# Drive of the new logic. Its cells come from the synthesis of the patched slice, sized for
+# wires that the base layout does not give them: a decode gate beside the sample registers
+# drives the output stage's update gate 100 um away, and broke the slew limit at the slow
+# corner. Repair slew, capacitance and fanout on the new cells' nets alone, every base cell
+# and net held, with a margin for the wires that routing adds to the placement estimate.
+estimate_parasitics -placement
+array unset is_new
+foreach inst $new_insts {
+  set is_new(inst,[$inst getName]) 1
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set is_new(net,[[$iterm getNet] getName]) 1
+    }
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists is_new(inst,[$inst getName])] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {![info exists is_new(net,[$net getName])] && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set before [llength [$block getInsts]]
+set masters_before [lmap inst $new_insts {[$inst getMaster] getName}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set resized 0
+foreach inst $new_insts master $masters_before {
+  if {[[$inst getMaster] getName] ne $master} {
+    puts "eco: [$inst getName] resized from $master to [[$inst getMaster] getName]"
+    incr resized
+  }
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {![info exists is_new(inst,[$inst getName])] && ![info exists status_of([$inst getName])]} {
+    lappend added $inst
+  }
+}
+if {[llength [$block getInsts]] - $before != [llength $added]} {
+  error "eco: repair_design removed cells of the base"
+}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend touched_nets [$iterm getNet]
+    }
+  }
+}
+lappend new_insts {*}$added
+puts "eco: drive repair resized $resized new cells and added [llength $added] buffers"
+
+# Legalize the resized and added cells, with every base cell locked again
+if {$resized > 0 || [llength $added] > 0} {
+  global_connect
+  foreach inst [$block getInsts] {
+    if {[info exists status_of([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[info exists status_of([$inst getName])]} {
+      $inst setPlacementStatus $status_of([$inst getName])
+    }
+  }
+  check_placement
+  estimate_parasitics -placement
+}
+set worst_slew 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin_name [string map {[ \\[ ] \\]} [$inst getName]]/[[$iterm getMTerm] getName]
+      set slew [get_property [get_pins $pin_name] slew_max]
+      set worst_slew [expr {max($worst_slew, $slew)}]
+    }
+  }
+}
+puts [format "eco: worst slew at an input of the new cells %.1f ps by the placement estimate" $worst_slew]
 
 # Report hold at the new flops, which follow each other through one inverter
 estimate_parasitics -placement
