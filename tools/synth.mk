@@ -15,9 +15,10 @@ SYNTH_CELL_LIBS := $(foreach vt,$(SYNTH_VTS), \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 
-# Memories, then the partitions' timing views once the physical flow has written them
+# Memories, then the partitions' timing views, which the physical flow writes. The top's
+# synthesis needs them: the floorplan of the top makes the views ahead of it.
 SYNTH_MACRO_LIBS := $(ASAP7_LIB_DIR)/fakeregfile_64x64.lib $(ASAP7_LIB_DIR)/fakeram7_256x32.lib
-PARTITION_LIBS ?= $(wildcard build/pair_slice/views/pair_slice_slow.lib build/far_echo/views/far_echo_slow.lib)
+PARTITION_LIBS ?= build/pair_slice/views/pair_slice_slow.lib build/far_echo/views/far_echo_slow.lib
 
 # Cells barred: the platform's own, scan and latch cells, flops without a scan twin, inferred clock gates
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DHL* DLL* DFFHQx4* DFFHQNx2* DFFHQNx3* DFFLQ*
@@ -45,6 +46,11 @@ $(LEVELS:%=build/%/synth.v): build/%/synth.v: tools/synth.tcl constraints/%.sdc 
 	@grep -E '^(SYNTH|Note: \[FLOW-040\])' $(@D)/synth.log
 
 build/echo_canceller/synth.v: $(PARTITION_LIBS)
+
+# A missing view stops the top's synthesis, which would otherwise take the partitions as boxes
+# without timing
+$(PARTITION_LIBS):
+	@echo "synth: no $@, run make views-$(notdir $(patsubst %/views/,%,$(dir $@))) first"; exit 1
 
 # Constraints handed to the physical flow with the netlist: functional, test enables left free
 $(LEVELS:%=build/%/synth.sdc): build/%/synth.sdc: constraints/%.func.sdc constraints/%.sdc
