@@ -47,8 +47,9 @@ endef
 
 .SECONDEXPANSION:
 
-# Floorplan: outline, macros, pins, taps, grid and scan flops
-$(ALL_LEVELS:%=floorplan-%): floorplan-%: synth-% $$(call view_targets,$$*)
+# Floorplan: outline, macros, pins, taps, grid and scan flops. The partitions' views come
+# first, since the top's synthesis reads them.
+$(ALL_LEVELS:%=floorplan-%): floorplan-%: $$(call view_targets,$$*) synth-%
 	$(call stage,$*,floorplan,floorplan,$(BUILD)/$*/synth.v,$(BUILD)/$*/floorplan.odb $(BUILD)/$*/floorplan.def)
 
 # Placement with scan chains, the stage that CI runs
