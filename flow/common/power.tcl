@@ -120,6 +120,43 @@ if {$supply_style ne "partition"} {
     }
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    # The grid's own M6 straps cross the partition too. The pair goes into the free gap
+    # between them nearest the middle, a strap width clear of each: a pair laid over a grid
+    # strap of the other net shorts the supplies and breaks the M6 and via spacing rules.
+    set taken {}
+    foreach net_name {VDD VSS} {
+      foreach swire [[$block findNet $net_name] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] || [$sbox getTechLayer] ne $m6} {
+            continue
+          }
+          if {[$sbox xMax] <= [$box xMin] || [$sbox xMin] >= [$box xMax]} {
+            continue
+          }
+          lappend taken [list [$sbox yMin] [$sbox yMax]]
+        }
+      }
+    }
+    set half_pair [expr {$gap / 2 + $width}]
+    set best_centre {}
+    set previous_end [$box yMin]
+    foreach interval [concat [lsort -integer -index 0 $taken] [list [list [$box yMax] [$box yMax]]]] {
+      lassign $interval start end
+      if {$start - $previous_end >= 2 * ($half_pair + $width)} {
+        set centre [expr {(($previous_end + $start) / 4) * 2}]
+        if {$best_centre eq {} || abs($centre - $middle) < abs($best_centre - $middle)} {
+          set best_centre $centre
+        }
+      }
+      set previous_end [expr {max($previous_end, $end)}]
+    }
+    if {$best_centre eq {}} {
+      error "no gap between the grid's M6 straps over [$inst getName] for the centre straps"
+    }
+    puts [format "Centre straps of %s at y = %.3f um, %.3f um from its middle" [$inst getName] \
+      [expr {double($best_centre) / $dbu}] [expr {double($best_centre - $middle) / $dbu}]]
+    set middle $best_centre
     foreach net_name {VDD VSS} {
       set net [$block findNet $net_name]
       set swire [lindex [$net getSWires] 0]
