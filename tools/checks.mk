@@ -8,11 +8,11 @@ CHECK_STA ?= sta
 CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 
 .PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco check-targets check-targets-eco \
-  grid-frozen-eco
+  grid-frozen-eco power-sources
 
 # Run every check, so that one failure does not hide the others, and fail at the end. The
 # checks of the layouts read no sign-off run; the targets checks read the sign-off runs.
-OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco grid-frozen-eco
+OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco grid-frozen-eco power-sources
 OWN_CHECKS_SIGNOFF := check-targets check-targets-eco
 own-checks own-checks-layout own-checks-signoff:
 	@status=0; \
@@ -79,3 +79,15 @@ grid-frozen-eco:
 	@mkdir -p $(CHECKS_DIR)/eco
 	python3 scripts/check_grid_frozen.py --base $(BUILD)/pair_slice/final.def \
 	  --revision $(BUILD)/pair_slice_eco/final.def --report $(CHECKS_DIR)/eco/grid_frozen.txt
+
+# The top's feed points for the static drop analysis, written again from the built floorplan,
+# must equal the committed file that the sign-off configuration includes
+POWER_SOURCES := signoff/echo_canceller.sources.toml
+power-sources:
+	@mkdir -p $(CHECKS_DIR)
+	@python3 scripts/power_sources.py --def $(BUILD)/echo_canceller/floorplan.def \
+	  --output $(CHECKS_DIR)/echo_canceller.sources.toml
+	@if diff -u $(POWER_SOURCES) $(CHECKS_DIR)/echo_canceller.sources.toml > $(CHECKS_DIR)/power_sources.diff; then \
+	  echo "power-sources: PASS, $(POWER_SOURCES) equals the points on the built floorplan's straps"; \
+	else echo "power-sources: FAIL, $(POWER_SOURCES) differs from the built floorplan's straps:"; \
+	  head -n 20 $(CHECKS_DIR)/power_sources.diff; exit 1; fi
