@@ -109,8 +109,12 @@ eco: eco-route
 	  --input scripts/merge_gds.py --input $(ECO_LAYOUT)/final.def --output $(ECO_LAYOUT)/final.gds \
 	  -- python3 scripts/merge_gds.py --def $(ECO_LAYOUT)/final.def --output $(ECO_LAYOUT)/final.gds
 
-# Equivalence of the revision's final netlist with the patched RTL, with the hints of the
-# patched synthesis. The rule of eqcheck.mk takes its RTL and hints from the base level.
+# Equivalence of the revision's final netlist with the patched RTL, with the stages of both
+# the patched and the base synthesis as hints: the revision keeps the base synthesis's
+# structure where the RTL did not change (its multipliers came out in another form in the
+# patched synthesis, and with that synthesis's stages alone the check ended undecided), and
+# the patched stages hold the change. The rule of eqcheck.mk takes its RTL and hints from the
+# base level.
 ECO_EQUIV_NETLIST ?= $(ECO_LAYOUT)/final.v
 ECO_EQCHECK_DIR = $(realpath build)/pair_slice_eco/equivalence_$(basename $(notdir $(ECO_EQUIV_NETLIST)))
 ECO_EQCHECK_CLOCKS = $(subst $(space),$(comma)$(space),$(foreach clock,$(EQCHECK_CLOCKS_pair_slice),'$(clock)'))
@@ -126,6 +130,7 @@ eco-equivalence: eco
 	  || { tail -n 20 $(ECO_EQCHECK_DIR)/ref.log; exit 1; }
 	@python3 tools/remove_ports.py $(ECO_EQUIV_NETLIST) $(ECO_EQCHECK_DIR)/in/net.v pair_slice scan_out
 	@cp -r $(ECO_SYNTH)/stages $(ECO_EQCHECK_DIR)/in/stages
+	@cp -r $(ECO_BASE)/stages $(ECO_EQCHECK_DIR)/in/base_stages
 	@golden_x=free; \
 	  if grep -qE '$(EQCHECK_X_FINDINGS)' $(ECO_EQCHECK_DIR)/in/ref.findings; then \
 	    golden_x=dont_care; \
@@ -135,7 +140,10 @@ eco-equivalence: eco
 	  sed -e "s|@TOP@|pair_slice|" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@CLOCKS@|$(ECO_EQCHECK_CLOCKS)|" \
 	  -e "s|@IGNORED@|$(EQCHECK_IGNORED_LIST)|" -e "s|@RESETS@|$(EQCHECK_RESETS_pair_slice)|" \
 	  -e "s|@RESET_CYCLES@|$(EQCHECK_RESET_CYCLES)|" -e "s|@CONTROL_RULE@|$(ECO_EQCHECK_CONTROL_RULE)|" \
-	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" tools/eqcheck_job.yaml > $(ECO_EQCHECK_DIR)/job.yaml
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
+	  -e "s|^hints: \['in/stages'\]$$|hints: ['in/stages', 'in/base_stages']|" tools/eqcheck_job.yaml > $(ECO_EQCHECK_DIR)/job.yaml
+	@grep -qx "hints: \['in/stages', 'in/base_stages'\]" $(ECO_EQCHECK_DIR)/job.yaml \
+	  || { echo "eqcheck: the job file does not name both synthesis stages as hints"; exit 1; }
 	@cd $(ECO_EQCHECK_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; \
 	  grep -E 'Verdict' eqcheck.out; echo "eqcheck: exit $$status, log in $(ECO_EQCHECK_DIR)"; exit $$status
 
