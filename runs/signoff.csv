@@ -2,37 +2,38 @@ name,figure,value
 echo_canceller,bench_cycles,8000
 echo_canceller,bench_pair_samples_per_cycle,1
 echo_canceller,bench_symbol_to_dac_cycles,5
-echo_canceller,cell_area_um2,2439.9
+echo_canceller,cell_area_um2,2420.48
 echo_canceller,core_area_um2,108212
 echo_canceller,die_area_um2,109792
 echo_canceller,excepted_endpoints,1272
 echo_canceller,exceptions,14
-echo_canceller,hold_slack_ns,0.008712
-echo_canceller,logic_power_mw,3.37774
+echo_canceller,hold_slack_ns,0.01146
+echo_canceller,logic_power_mw,3.39113
 echo_canceller,max_delays_ns,10.937
 echo_canceller,period_ns,0.937
-echo_canceller,power_mw,175.278
-echo_canceller,setup_slack_ns,0.024577
+echo_canceller,power_mw,175.291
+echo_canceller,setup_slack_ns,0.015591
 echo_canceller,synth_cells,11234
 echo_canceller,timed_endpoints,11148
-echo_canceller,wire_length_um,209655
+echo_canceller,wire_length_um,210011
 echo_canceller-eco,bench_cycles,8000
 echo_canceller-eco,bench_pair_samples_per_cycle,1
 echo_canceller-eco,bench_symbol_to_dac_cycles,5
-echo_canceller-eco,cell_area_um2,2439.9
+echo_canceller-eco,cell_area_um2,2420.48
 echo_canceller-eco,core_area_um2,108212
 echo_canceller-eco,die_area_um2,109792
 echo_canceller-eco,excepted_endpoints,1272
 echo_canceller-eco,exceptions,14
-echo_canceller-eco,hold_slack_ns,0.008682
+echo_canceller-eco,hold_slack_ns,0.01145
+echo_canceller-eco,logic_power_mw,3.38878
 echo_canceller-eco,max_delays_ns,10.937
 echo_canceller-eco,period_ns,0.937
-echo_canceller-eco,power_mw,178.077
-echo_canceller-eco,setup_slack_ns,0.024556
+echo_canceller-eco,power_mw,175.689
+echo_canceller-eco,setup_slack_ns,0.015574
 echo_canceller-eco,synth_cells,11234
 echo_canceller-eco,timed_endpoints,11148
 echo_canceller-eco,top_layout_changes,0
-echo_canceller-eco,wire_length_um,209655
+echo_canceller-eco,wire_length_um,210011
 far_echo,bench_cycles,8000
 far_echo,bench_pair_samples_per_cycle,1
 far_echo,bench_symbol_to_dac_cycles,5
@@ -68,16 +69,17 @@ pair_slice,wire_length_um,348153
 pair_slice-eco,bench_cycles,8000
 pair_slice-eco,bench_pair_samples_per_cycle,1
 pair_slice-eco,bench_symbol_to_dac_cycles,5
-pair_slice-eco,cell_area_um2,6206.17
-pair_slice-eco,cells_added_or_moved,34
+pair_slice-eco,cell_area_um2,6207.41
+pair_slice-eco,cells_added_or_moved,50
 pair_slice-eco,core_area_um2,14369.5
 pair_slice-eco,die_area_um2,14908.9
 pair_slice-eco,excepted_endpoints,0
 pair_slice-eco,exceptions,4
 pair_slice-eco,hold_slack_ns,0.013416
+pair_slice-eco,logic_power_mw,18.9683
 pair_slice-eco,period_ns,0.937
-pair_slice-eco,power_mw,85.4445
-pair_slice-eco,setup_slack_ns,-0.043053
-pair_slice-eco,synth_cells,41948
+pair_slice-eco,power_mw,85.4479
+pair_slice-eco,setup_slack_ns,0.019773
+pair_slice-eco,synth_cells,41963
 pair_slice-eco,timed_endpoints,16996
-pair_slice-eco,wire_length_um,348900
+pair_slice-eco,wire_length_um,348983
