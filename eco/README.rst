@@ -201,19 +201,19 @@ way and gave a netlist identical to ``build/pair_slice/synth.v``.
      - Area (um\ :sup:`2`)
      - Estimated slack (ps)
    * - base (``build/pair_slice/synth.v``)
-     - 42,836
-     - 3,915
-     - 7,528.6
-     - +4
+     - 41,923
+     - 3,916
+     - 7,470.0
+     - 0
    * - patched (``build/eco/synth/synth.v``)
-     - 42,573
-     - 3,921
-     - 7,525.3
-     - +4
+     - 40,519
+     - 3,922
+     - 7,321.7
+     - +3
 
 The six new registers are ``u_output_stage.rx_clip``, ``u_coefficient_update.error_clip_1``
 to ``error_clip_3``, ``scaled_error_clip`` and ``coarse_level_clip``. A new synthesis maps the
-whole slice afresh, so its cell count (263 fewer) says nothing about the change. The change
+whole slice afresh, so its cell count (1,404 fewer) says nothing about the change. The change
 itself is the cones of the new registers, which the layout takes as they are:
 
 .. list-table::
@@ -225,23 +225,23 @@ itself is the cones of the new registers, which the layout takes as they are:
    * - ``SDFHx1`` flops
      - 6
      - the clip flags
-   * - gates from ``sample``
-     - 9
-     - decode of -512 and +511
-   * - inverters
+   * - gates of the flags' inputs, copied from the patched netlist
+     - 22
+     - decode of -512 and +511 from ``sample``, selection of the coarse flag by
+       ``error_delay`` and its decode, and the inverters from ``QN`` of one flag to ``D`` of
+       the next
+   * - ``BUFx2`` taps
+     - 15
+     - one beside each base register that the copied gates read, so that those gates load
+       the register's own wires with one pin
+   * - ``AND2``, ``OR2`` and ``INV``
      - 5
-     - ``QN`` of one flag to ``D`` of the next
-   * - ``OA331``, ``AO221``
-     - 2
-     - selection of the coarse flag by ``error_delay``
-   * - decode of ``error_delay``
-     - 8
-     - from ``loop_delay``, a copy of the decode that the base already holds
-   * - ``AND2``, ``AND2``, ``INV`` and ``OR2``
-     - 4
      - gating of the coarse, fine and truncation update conditions
+   * - buffers of the drive repair
+     - 2
+     - on the decode's two long nets to the output stage
    * - Total
-     - 34
+     - 50
      - within the 200 cells allowed for each slice master
 
 Change on the routed database
@@ -270,20 +270,29 @@ The script does these steps:
 
 1. Reads the routed database and the constraints, and starts incremental global routing.
 2. Creates the listed cells. Registers keep their RTL names, and gates are named ``eco``
-   with their number.
+   with their number. A gate that reads a base register reads it through a ``BUFx2`` of its
+   own, placed on the register (``eco_tap_N``); without the taps the decode's wires on the
+   ADC sample register's outputs had cost the slice 63 ps of setup.
 3. Connects each new flop to the clock leaf and scan enable of the register whose valid it
    sits beside, and puts it into that register's scan chain just ahead of it.
 4. Finds each update condition from a register that feeds it alone (through buffers and
-   inverters), moves the driving gate to a new net, and gates that net with the clip flag:
-   an AND2 for the coarse and fine conditions, an inverter and an OR2 for the truncation
-   condition, which the netlist holds inverted.
+   inverters), moves the driving gate to a new net, and gates that net with the clip flag.
+   Whether the gate's output is the condition or its complement is read from its Liberty
+   function with the register at 0: an AND2 where it is the condition, an inverter and an OR2
+   where it is the complement (in 1.1 the coarse and truncation conditions).
 5. Places the new cells at the middle of the cells that they connect, locks every other cell,
    legalizes, and unlocks them again.
-6. Reports hold at the new flops on placement estimates.
-7. Removes the wires of every touched net, ends incremental global routing and routes again
+6. Repairs slew, capacitance and fanout on the new cells' output nets alone, with a margin of
+   30%, while every base cell and net is held by the database's don't-touch flag, and
+   legalizes what the repair added with the base cells locked. The copied gates are sized for
+   the patched synthesis's wires; in the base layout two decode gates beside the sample
+   register drive the output stage 100 um away, and broke the 0.32 ns slew limit at the slow
+   corner (0.389 ns) until the repair resized them and buffered their nets.
+7. Reports hold at the new flops on placement estimates.
+8. Removes the wires of every touched net, ends incremental global routing and routes again
    in detail, then checks antennas.
-8. Walks both scan chains from their ports and writes the new order to ``scan_chains.txt``.
-9. Writes ``routed.odb``, ``routed.def`` and ``routed.v``.
+9. Walks both scan chains from their ports and writes the new order to ``scan_chains.txt``.
+10. Writes ``routed.odb``, ``routed.def`` and ``routed.v``.
 
 The finishing stage of the flow then fills the rows, extracts the wires and times the
 result. Two runs of the script gave the same database. ``make eco`` on the current base
@@ -295,44 +304,47 @@ layout gives these figures:
    * - Result
      - Base
      - Late change
-   * - Cells in the routed database
-     - 56,413
-     - 56,447 (34 added)
+   * - Cells of the final layout
+     - 52,132
+     - 52,182 (50 added)
    * - Cells moved, removed or resized
      -
-     - 0
+     - 0 of the base's
    * - Cell area after fill (um\ :sup:`2`)
-     - 6,622.1
-     - 6,626.5
+     - 6,299.5
+     - 6,305.2
    * - Nets routed again
      -
-     - 67, with 0 detailed-route violations and 0 antenna violations
+     - 79, with 0 detailed-route violations and 0 antenna violations
    * - Scan chains (flops)
-     - 1,957 and 1,958
-     - 1,957 and 1,964, the base order with the new flops inserted
+     - 1,958 and 1,958
+     - 1,958 and 1,964, the base order with the new flops inserted
    * - Setup WNS, slow corner, extracted (ps)
-     - +9.3
-     - +9.3
+     - +8.5
+     - +8.5
    * - Hold WNS, fast corner, extracted (ps)
-     - +22.9
-     - +21.9, from ``coarse_level_clip`` into the scan input of ``coarse_level_valid``
+     - +13.8
+     - +13.8
    * - Hold at the new flops, placement estimate (ps)
      -
-     - +34.7 or more
-   * - Slew, capacitance and fanout violators
-     - 0
-     - 0
+     - +30.5 or more
+   * - Slew at the inputs of the new cells, slow corner, placement estimate (ps)
+     -
+     - 212.8 at most, against the limit of 320
 
-The frozen check of sign-off finds the same 34 added cells and no start cell moved, removed
-or resized. It counts 93 nets whose wires differ from the start, against the 67 that the
-script routes again.
+These are the flow's own reports of the layouts that the release run of 1.1 rebuilt; the
+sign-off figures of the revision are in the runs' records.
+
+The frozen check of sign-off finds the same 50 added cells and no start cell moved, removed
+or resized.
 
 Equivalence and sign-off
 ------------------------
 
 ``make eco-equivalence`` checks ``build/pair_slice_eco/final.v`` against the patched RTL in
-``build/eco/rtl``, with the job of the base check and the hints of the patched synthesis. Its
-folder is ``build/pair_slice_eco/equivalence_final``. The two are equivalent, with ``scan_en``
+``build/eco/rtl``, with the job of the base check and, as hints, the stages of both the patched
+and the base synthesis. Its folder is ``build/pair_slice_eco/equivalence_final``. The two are
+equivalent, with ``scan_en``
 held at 0 and the scan outputs removed as in the base check. The fill cells of the final
 netlist are dropped as cells without logic. With ``ECO_SOURCES`` set to the files of
 ``rtl/``, the same target finds the netlist not equivalent to the base RTL, and the first
@@ -340,11 +352,14 @@ difference is the write enable of macro 3.
 
 The revision's reference netlist is made by the same script, run with ``ECO_NETLIST`` on the
 base synthesized netlist alone (``make eco-golden``, ``build/eco/golden/golden.v``). It adds
-the same 34 cells, ties the new flops' scan inputs low since that netlist has no scan, and
-places and routes nothing. ``make eco-equivalence
+the same cells but the drive repair's (48), ties the new flops' scan inputs low since that
+netlist has no scan, and places and routes nothing. ``make eco-equivalence
 ECO_EQUIV_NETLIST=build/eco/golden/golden.v`` proves it equivalent to the patched RTL. It
 keeps the base synthesis's structure where the RTL did not change, so sign-off's equivalence
-check can pair the layout with it. Against the patched RTL synthesized afresh, whose adders came
+check can pair the layout with it. In 1.1 the patched synthesis built the coarse error's
+scaled product in another form than the base synthesis; with its stages alone as hints both
+checks ended undecided on four bits of that product after 30 minutes, and with the base
+synthesis's stages added the reference netlist's check passes in about 10 minutes. Against the patched RTL synthesized afresh, whose adders came
 out in another structure, that check left 43 registers of the unchanged coarse replica
 undecided, and failed.
 
@@ -373,8 +388,8 @@ What stays frozen
    * - Item
      - Rule
    * - Clock tree
-     - no clock cell is added, moved or resized. The new flops join three existing leaves
-       (13 to 17 sinks on the fullest, against 25 on the fullest leaf of the slice), whose
+     - no clock cell is added, moved or resized. The new flops join two existing leaves
+       (35 and 32 sinks before, 37 and 36 after, against 38 on the fullest leaf of the slice), whose
        wires are routed again.
    * - Macros and pins
      - unchanged
