@@ -116,6 +116,9 @@ eco: eco-route
 # the patched stages hold the change. The rule of eqcheck.mk takes its RTL and hints from the
 # base level.
 ECO_EQUIV_NETLIST ?= $(ECO_LAYOUT)/final.v
+# The final netlist's check took 17 minutes beside the other runs of this machine, and ran out
+# of 30 minutes beside the partitions' sign-off in the release run
+ECO_EQCHECK_WALL_S ?= 3600
 ECO_EQCHECK_DIR = $(realpath build)/pair_slice_eco/equivalence_$(basename $(notdir $(ECO_EQUIV_NETLIST)))
 ECO_EQCHECK_CLOCKS = $(subst $(space),$(comma)$(space),$(foreach clock,$(EQCHECK_CLOCKS_pair_slice),'$(clock)'))
 ECO_EQCHECK_CONTROL_RULE = $(if $(word 2,$(EQCHECK_CLOCKS_pair_slice)),off,on)
@@ -131,6 +134,7 @@ eco-equivalence: eco
 	@python3 tools/remove_ports.py $(ECO_EQUIV_NETLIST) $(ECO_EQCHECK_DIR)/in/net.v pair_slice scan_out
 	@cp -r $(ECO_SYNTH)/stages $(ECO_EQCHECK_DIR)/in/stages
 	@cp -r $(ECO_BASE)/stages $(ECO_EQCHECK_DIR)/in/base_stages
+	@python3 tools/merge_hints.py $(ECO_EQCHECK_DIR)/in/stages/hints.lec $(ECO_EQCHECK_DIR)/in/base_stages/hints.lec base_
 	@golden_x=free; \
 	  if grep -qE '$(EQCHECK_X_FINDINGS)' $(ECO_EQCHECK_DIR)/in/ref.findings; then \
 	    golden_x=dont_care; \
@@ -140,7 +144,7 @@ eco-equivalence: eco
 	  sed -e "s|@TOP@|pair_slice|" -e "s|@LIBS@|$(EQCHECK_LIBS)|" -e "s|@CLOCKS@|$(ECO_EQCHECK_CLOCKS)|" \
 	  -e "s|@IGNORED@|$(EQCHECK_IGNORED_LIST)|" -e "s|@RESETS@|$(EQCHECK_RESETS_pair_slice)|" \
 	  -e "s|@RESET_CYCLES@|$(EQCHECK_RESET_CYCLES)|" -e "s|@CONTROL_RULE@|$(ECO_EQCHECK_CONTROL_RULE)|" \
-	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(EQCHECK_WALL_S)|" \
+	  -e "s|@GOLDEN_X@|$$golden_x|" -e "s|@WALL@|$(ECO_EQCHECK_WALL_S)|" \
 	  -e "s|^hints: \['in/stages'\]$$|hints: ['in/stages', 'in/base_stages']|" tools/eqcheck_job.yaml > $(ECO_EQCHECK_DIR)/job.yaml
 	@grep -qx "hints: \['in/stages', 'in/base_stages'\]" $(ECO_EQCHECK_DIR)/job.yaml \
 	  || { echo "eqcheck: the job file does not name both synthesis stages as hints"; exit 1; }
