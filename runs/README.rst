@@ -334,3 +334,27 @@ launching clock pin or the input's external delay to the endpoint).
      -
      - 6,206
      - :doc:`r26-release-1-1`
+   * - R28
+     - both revisions, every level
+     - 5923058
+     - release run of 1.1, make signoff with release bars, stopped during the tops' sign-off:
+       the three partitions PASS; the final netlist's late-change equivalence undecided at its
+       30 minute budget
+     - +19.8 / +11.1; eco +19.8
+     - 0
+     - +13.4 / +8.5; eco +13.4
+     -
+     - 0
+     - 6,202 / 4,800; eco 6,207
+     - :doc:`r28-release-1-1`
+   * - R29
+     - both revisions, every level
+     - daea28b
+     - release run of 1.1, make signoff with release bars, PASS at every level of both revisions, every own check and both hand-off manifests; release 1.1
+     - +19.8 / +11.1 / +15.6; eco +19.8 / +15.6
+     - 0
+     - +13.4 / +8.5 / +11.5; eco +13.4 / +11.5
+     -
+     - 0
+     - 6,202 / 4,800 / 2,420; eco 6,207
+     - :doc:`r28-release-1-1`
