@@ -271,8 +271,9 @@ Release 1.0 review
        plain SDC (port delays as numbers against their clock and a register's clock pin) and
        reads each file alone in a timing session of the hand-off netlist, parasitics and
        Liberty views, at every corner, with every port constrained.
-     - ``make handoff`` (its constraints check, and the negative test that removes one input
-       delay from a copy and must see the check fail) in the release run of 1.1
+     - ``make handoff`` (its constraints check) in the checkout of the release run R29 of 1.1,
+       and the negative test ``make handoff-check-negative``, which removes one input delay
+       from a copy and must see the check fail
    * - H2
      - The top's timing views were written from the functional constraints only, and a view
        drops the ``-through`` and ``-to`` exceptions, so the chip would time ``scan_out`` at
@@ -282,11 +283,13 @@ Release 1.0 review
        (``echo_canceller_MODE_CORNER.lib``), one corner a session, and *Chip integration*
        (*Timing views and modes*) says which view serves which chip mode and that
        the chip's functional constraints release ``scan_out``.
-     - ``make handoff`` in the release run of 1.1 (both manifests)
+     - ``make handoff`` in the checkout of the release run R29 of 1.1 (both manifests)
    * - H3
      - ``runs/signoff.csv`` held the figures of R14, R16 and R19 while the README's came from
        R22, within the record tolerance but not from the release run.
      - low
-     - The file is recorded again from the release run of 1.1, and the README names that run.
-     - the ``record`` check of the release run of 1.1
+     - The file is recorded again for 1.1 by the sign-off command's recording runs, on layouts
+       of 89d5a00 whose DEF, netlists and parasitics are byte for byte those of the release
+       run R29, and the README names R29; R29's record check found every figure equal.
+     - the ``record`` check of the release run R29 of 1.1, at every level of both revisions
 

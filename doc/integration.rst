@@ -55,13 +55,12 @@ read them. Where a check fails, the manifest lists the problem,
 ``SHA256SUMS`` is not written and ``make handoff`` fails. Check the files you receive with
 ``sha256sum -c SHA256SUMS`` in the revision's folder.
 
-For release 1.0 (commit 6671ccc), ``make handoff`` ran in the checkout of the release run R22,
-after its sign-off, and both manifests passed with 36 files each on a clean tree.
+For release 1.1 (commit daea28b), ``make handoff`` ran in the checkout of the release run R29,
+after its sign-off, and both manifests passed with 36 files each on a clean tree. For release
+1.0 (commit 6671ccc) it ran in the checkout of R22.
 
-The outlines, pin positions and pin table in this guide are those of release 1.1's layouts
-(built in R26), which are smaller than 1.0's. The timing, clock arrival and drop figures that
-name R22 are release 1.0's; they will be restated from 1.1's release run, which has not passed
-yet (see the README's *Open*).
+The outlines, pin positions, pin table, timing, clock arrival and drop figures in this guide
+are those of release 1.1 (release run R29); 1.1's outlines are smaller than 1.0's.
 
 The three parasitic files of a level are identical, since one set of RC rules serves every
 corner in this kit.
@@ -170,7 +169,7 @@ west every 25 um, from y = 12.5 um in the block's frame, cross each M7 strap (89
 to every M7 strap that they cross.
 
 The requirements allow 3% of static drop from your feed points to any cell. The block uses
-1.78% of it at the worst point:
+1.59% of it at the worst point:
 
 .. list-table::
    :header-rows: 1
@@ -179,16 +178,16 @@ The requirements allow 3% of static drop from your feed points to any cell. The 
      - Static drop (worse net)
      - Run
    * - Top grid, from the feed points to the partitions' pins and the top's cells
-     - 0.84%
-     - R22
+     - 0.98%
+     - R29
    * - Pair slice grid, from its M5 pins to its cells
-     - 0.94%
-     - R22
+     - 0.61%
+     - R29
    * - Block in all
-     - 1.78%
-     - R22
+     - 1.59%
+     - R29
 
-That leaves 1.22% for your grid above the feed points. The analysis takes the feed points as
+That leaves 1.41% for your grid above the feed points. The analysis takes the feed points as
 ideal supplies, and the memories at the power that the requirements assume (1.5 mW for each
 64x64 memory, 0.8 mW for each 256x32 memory), which is an estimate (see *Estimates*).
 
@@ -197,7 +196,7 @@ Clock
 
 ``core_clk`` (1.067 GHz, 0.937 ns) comes from the port's PLL through the pin beside the
 keep-out, and ``ring_clk`` (100 MHz) enters on the ring's edge. The two are asynchronous, and
-every crossing between them is inside the top. The release run R22 measured these mean arrivals at
+every crossing between them is inside the top. The release run R29 measured these mean arrivals at
 the top's port registers, counted from the clock pin:
 
 .. list-table::
@@ -208,16 +207,16 @@ the top's port registers, counted from the clock pin:
      - TT (ns)
      - FF (ns)
    * - ``core_clk``
-     - 0.530
-     - 0.392
-     - 0.313
+     - 0.437
+     - 0.329
+     - 0.268
    * - ``ring_clk``
-     - 0.184
-     - 0.140
-     - 0.114
+     - 0.168
+     - 0.129
+     - 0.107
 
-The skew among the top's own registers is 18.3 ps, the port registers lie within 13.2 ps of the
-core clock's mean arrival, and the worst clock slew is 26.1 ps. The port delays below count
+The skew among the top's own registers is 27.6 ps, the port registers lie within 8.9 ps of the
+core clock's mean arrival, and the worst clock slew is 35.2 ps (R29). The port delays below count
 from that mean arrival, so a register of yours that exchanges data with the block should be
 clocked with about the same insertion delay. The Liberty views carry the latency in their arcs.
 
@@ -279,7 +278,7 @@ core cycle that your side of the path may use:
 ``scan_in[11]``, ``scan_out[11]`` and ``ring_rst_n`` are timed on ``ring_clk``. Every input is
 taken as driven by ``BUFx2_ASAP7_75t_R``, and every output drives 4 fF. The setup uncertainty
 is 28 ps, the hold uncertainty 8 ps, and a 5% on-chip variation applies to cells and wires. At
-sign-off (release run R22) the top met setup by 69.0 ps at SS and hold by 26.0 ps at FF. How the
+sign-off (release run R29) the top met setup by 15.6 ps at SS and hold by 11.5 ps at FF. How the
 partitions' own budgets of 550 ps were derived from the top's pipeline is in *Partition port
 budgets*.
 
@@ -409,7 +408,7 @@ flops have only an inverted output, so some chains invert:
      - true
 
 The lengths and polarities were checked by shifting through every chain of the final netlists
-of both revisions (release run R22).
+of both revisions (release run R29).
 
 Revisions
 ---------
@@ -426,13 +425,13 @@ There are two revisions of the block, with the same outline, pins, registers and
    * - Base
      - ``build/handoff/base``
      - adapts on every sample
-     - every level, R22
+     - every level, R29
    * - Late change
      - ``build/handoff/eco``
      - drops its coefficient and gain updates on a full-scale ADC sample (-512 or +511)
-     - slice and top, R22; far echo as in the base
+     - slice and top, R29; far echo as in the base
 
-The late change is made on the routed base slice, with 34 cells added and none moved, and the
+The late change is made on the routed base slice, with 50 cells added and none moved, and the
 far-echo partition is the base's. Its top is the base top with the revised slice in its four
 places. ``make handoff`` leaves that top out, and says so, until it is laid out in
 ``build/echo_canceller_eco``. From then on it takes the top's views, and the revision passes
@@ -449,10 +448,9 @@ These figures rest on models or samples, not on the full layout:
 - The memories (``fakeregfile_64x64`` and ``fakeram7_256x32``) have one typical Liberty view,
   used at every corner with a 10% cell-delay derate. Timing through the memories, the
   memories' power and the static drop that follows from it are estimates.
-- DRC ran on a sample of windows: 36 of 170 in the slice, 36 of 153 in the far-echo partition
-  and 234 of 1,166 at the top. Further draws on the release layouts passed too (R23: three
-  draws in all at the base top, two at the late-change top, four in each partition, two in the
-  late-change slice); windows that no draw took are unchecked.
+- DRC ran on a sample of windows in R29: 36 of 160 in the slice, 36 of 136 in the far-echo
+  partition and 223 of 1,113 at the top; windows that no draw took are unchecked. Release 1.0's
+  layouts had further draws (R23); 1.1's have not.
 - The static drop assumes ideal supplies at the feed points in *Supply*.
-- The flat timing of the whole hierarchy (+20.1 ps setup, +17.9 ps hold, R17, and the same in the release run R22) used each
+- The flat timing of the whole hierarchy (+6.4 ps setup, +9.6 ps hold, release run R29) used each
   level's one set of parasitics at both corners.

@@ -289,3 +289,16 @@ argued above under their new numbers. Three survivors are new:
    settings word arrives, a few cycles before the transfer takes it. No bench run reads the
    settings in those cycles, and the bench is locked for release 1.1, so the survivor stays a
    listed miss.
+
+The release run R29 of 1.1 drew the same bars at every level (slice and late-change slice 28 of
+30 and 18 of 20, far-echo partition 29 of 30 and 15 of 20, both tops 28 of 30 and 16 of 20).
+The tops' draw there set aside mutants 20 and 23 by rule and drew two others, and two of the
+30 survive that the checks before the layouts did not draw. They are listed here and have not
+been argued; the bench is locked for this release, so neither has a new test:
+
+``echo_canceller`` 3: symbol_history.sv line 67, ``fine_symbol[68]`` of ``u_slice_a`` inverted in ``if (tap < 12)``, in the logic of ``regressor_stay``
+   Not argued.
+
+``echo_canceller`` 11: far_window.sv line 44, ``read_request`` of the far-echo partition's pair 1 stuck at 1
+   Not argued. The window memory is then read in every cycle; whether any read that the
+   workload does not request reaches an output was not shown.

@@ -18,47 +18,42 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-The design of release 1.1 takes a tenth off the logic power (power less the memories')
-of every level at the same clock, function and targets, and mends three faults of 1.0's hand-off
-(see [runs/r24-power-diagnosis.rst](runs/r24-power-diagnosis.rst) for where the power went and
-[runs/r25-power-trials.rst](runs/r25-power-trials.rst) for the trials). The power came from
+Release 1.1 (commit daea28b, release run R29) takes a tenth off the logic power (power less the
+memories') of every level at the same clock, function and targets, and mends three faults of
+1.0's hand-off. Both revisions give SIGNOFF PASS with the release bars at every level, every own
+check passed in the same run, and `make handoff` passed in its checkout
+([runs/r28-release-1-1.rst](runs/r28-release-1-1.rst)). See
+[runs/r24-power-diagnosis.rst](runs/r24-power-diagnosis.rst) for where the power went and
+[runs/r25-power-trials.rst](runs/r25-power-trials.rst) for the trials. The power came from
 clock gates behind the wrapper on register groups that hold their value on the workload (the
 loop-delay meter, the settings and status registers, the symbol and error histories, the
 filters' adder trees, the far-echo window and products), from placement, clock tree and repairs
 priced by the workload's activity, from a hold margin set by the measured difference between
 global routes and extracted wires, from clock leaves aimed at 55 ps, and from slack given back
 to power after setup repair. The outlines shrank with the netlists: each partition keeps its
-utilization, and the top follows.
+utilization, and the top follows. Release 1.0 (commit 6671ccc, run R22) stays buildable from its
+commit.
 
-Release 1.0 (commit 6671ccc, run R22) is still the signed-off release. The design of 1.1 on main
-meets its power goals at every level in the first release run, R26, but that run did not pass:
-both partitions passed every check but the record file, which lacked the new goal's figure (now
-recorded); the base top failed DRC and the static drop check on the power grid of its smaller
-floorplan; and the late-change revision failed on two faults of its script, one of them mended
-since (see *Open* and [runs/r26-release-1-1.rst](runs/r26-release-1-1.rst)). The own checks that
-read no sign-off passed in R26: flat timing of the base hierarchy, scan shift through every
-chain and the four-state reset check. The hand-off constraints and the top's per-mode views are
-built by `make handoff`, which has not run on 1.1's layouts yet.
+Figures of 1.1 below are from R29 (commit daea28b); those of 1.0 are from R22 (commit 6671ccc).
+`far_echo` is the same partition in both revisions.
 
-Figures of 1.1 below are from R26 (layouts of commit 702aa94) unless another run is named; those
-of 1.0 are from R22 (commit 6671ccc). `far_echo` is the same partition in both revisions.
-
-| Figure | Specification | 1.0 | 1.1 | Run |
-|---|---|---|---|---|
-| Logic power (power less the memories') | at most 19.36, 15.00, 5.20 mW (1.1's goals) | slice 21.52, far echo 16.66, top 5.78 mW | slice 18.92, far echo 14.88, top 3.38 mW | R26 |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +69.0 ps; flat +20.1 ps | slice +19.8 ps, far echo +11.1 ps, top +24.6 ps; flat +6.4 ps | R26 |
-| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +26.0 ps; flat +17.9 ps | slice +13.4 ps, far echo +8.5 ps, top +8.7 ps; flat +9.6 ps | R26 |
-| Symbol in to DAC code out | at most 6 cycles | 5 | 5 | bench workload, R26 |
-| Throughput | 1 sample per pair per cycle | 1.0 | 1.0 | bench workload, R26 |
-| Cell area (sign-off placement) | | slice 6,524, far echo 5,107, top 2,631 um2 | slice 6,202, far echo 4,800, top 2,440 um2 | R26 |
-| Synthesized cells | about 117,000 placed in all | slice 42,827, far echo 33,435, top 11,522 | slice 41,914, far echo 32,955, top 11,234 | R26 |
-| Outline (die) | ceilings from 1.0's placed trial | slice 15,376, far echo 13,641, top 112,021 um2 | slice 14,909 (156.87 x 95.04 um), far echo 13,099 (167.29 x 78.30 um), top 109,792 um2 (524.02 x 209.52 um) | R26 |
-| Utilization at the final layout (cells over core less macros) | slice 52%, far echo 53%, each within 2 points | 52.1%, 52.7% | 51.4%, 52.4% (flow reports of the same layouts in rc1) | R25 |
-| Top channels | at most 12 um | 11.88 um between partitions, 8.64 between rows, 7.18 above the keep-out | 11.61 um between partitions, 6.48 between rows, 8.34 above the keep-out | floorplan of R26 |
-| Static IR drop (estimate, typical memory power) | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.84% | slice 0.61%, far echo 0.60%; top not measured (two feed points off the smaller die's wires) | R26 |
-| Clock slew at the registers, typical | at most 60 ps | | slice 39.7, far echo 42.0, top 35.1 ps | R26 |
-| DRC, LVS | clean | clean at every level | partitions clean; top LVS clean, DRC 455 markers on its power grid | R26 |
-| Late change | at most 200 cells added or moved; clock tree, macros, pins and grid frozen | 34 cells added, none moved | 43 cells added, frozen table passes; setup and slew open | R26, R27 |
+| Figure | Specification | 1.0 | 1.1 |
+|---|---|---|---|
+| Logic power (power less the memories') | at most 19.36, 15.00, 5.20 mW (1.1's goals) | slice 21.52, far echo 16.66, top 5.78 mW | slice 18.92, far echo 14.88, top 3.39 mW; late-change slice 18.97, top 3.39 mW |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +69.0 ps; flat +20.1 ps | slice +19.8 ps, far echo +11.1 ps, top +15.6 ps; flat +6.4 ps |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +26.0 ps; flat +17.9 ps | slice +13.4 ps, far echo +8.5 ps, top +11.5 ps; flat +9.6 ps |
+| Symbol in to DAC code out | at most 6 cycles | 5 | 5 (bench workload) |
+| Throughput | 1 sample per pair per cycle | 1.0 | 1.0 (bench workload) |
+| Cell area (sign-off placement) | | slice 6,524, far echo 5,107, top 2,631 um2 | slice 6,202, far echo 4,800, top 2,420 um2 |
+| Synthesized cells | about 117,000 placed in all | slice 42,827, far echo 33,435, top 11,522 | slice 41,914, far echo 32,955, top 11,234 |
+| SLVT share of the placed cells | at most 35% | slice 18.7%, far echo 28.1%, top 8.6% | slice 5.6%, far echo 13.0%, top 0.1% |
+| Utilization (cells over core less macros, final layout) | slice 52%, far echo 53%, each within 2 points | 52.1%, 52.7% | 51.4%, 52.4% |
+| Outline (die) | ceilings from 1.0's placed trial | slice 15,376, far echo 13,641, top 112,021 um2 | slice 14,909 (156.87 x 95.04 um), far echo 13,099 (167.29 x 78.30 um), top 109,792 um2 (524.02 x 209.52 um) |
+| Top channels | at most 12 um | 11.88 um between partitions, 8.64 between rows, 7.18 above the keep-out | 11.61 um between partitions, 6.48 between rows, 8.34 above the keep-out |
+| Static IR drop (estimate, typical memory power) | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.84% | slice 0.61%, far echo 0.60%, top 0.98% (late change 0.99%); top and slice 1.59% |
+| Clock slew at the registers, typical | at most 60 ps | | slice 39.7, far echo 42.0, top 35.2 ps |
+| DRC, LVS | clean | clean at every level | clean at every level (DRC on the drawn sample of windows) |
+| Late change | at most 200 cells added or moved; clock tree, macros, pins and grid frozen | 34 cells added, none moved | 50 cells added, none moved; frozen table and grid check pass |
 
 The static drop of the top counts each 64x64 memory at 1.5 mW and each 256x32 memory at 0.8 mW,
 as the requirements assume; the partitions' own analyses count those figures on top of the
@@ -79,7 +74,7 @@ The repository carries no tags. Each release is the commit below, with the run t
 | Base revision signed off | fd729b9 | R20, one clean `make signoff` (earlier whole runs R12 and R14 at e415823) |
 | Late-change revision signed off | fd729b9 | R20, the same run (earlier whole runs R16 and R19) |
 | 1.0 | 6671ccc | R22, one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, own checks included, and `make handoff` in the same checkout ([runs/r22-release.rst](runs/r22-release.rst)) |
-| 1.1 | not yet released | R26, the first release run of the 1.1 design (commit 702aa94, its record file from 0065c2a): every check of both partitions passed but the record file, which lacked the new goal's figure; the late-change revision failed on two faults of its script, mended since; see *Open* ([runs/r26-release-1-1.rst](runs/r26-release-1-1.rst)) |
+| 1.1 | daea28b | R29, one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, own checks included, and `make handoff` in the same checkout; an earlier release run of the design, R28 (5923058), was stopped after the late change's final equivalence ran out of its budget, and R26 (702aa94) failed on the top's grid and the late change's script ([runs/r28-release-1-1.rst](runs/r28-release-1-1.rst), [runs/r26-release-1-1.rst](runs/r26-release-1-1.rst)) |
 
 ### Memory models
 
@@ -108,24 +103,6 @@ they rest on the typical view's hold times, which no derate covers.
 
 ### Open
 
-- Release 1.1 has no passing release run yet. In R26 both partitions failed only the record
-  check, because the record file lacked the logic power goal's figure, which is now recorded for
-  the base levels. The base top failed DRC (455 markers of its M6, V5 and V6 supply shapes where
-  the straps meet the slices' new edges, near y = 155 um) and the static drop check (two feed
-  points of its sign-off configuration were placed for 1.0's die and lie on no supply wire of
-  the smaller one). The top's floorplan and feed points must follow the new outline, and then
-  one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, with `make handoff` in the
-  same checkout, proves 1.1. Until then release 1.0 (6671ccc) is the signed-off release, and it
-  stays buildable from its commit.
-- The late-change revision of 1.1 is not signed off. In R26 its slice missed setup by 43.1 ps,
-  because the change's decode loaded the ADC sample register's outputs; the script now reads
-  base registers through buffers of their own, and the revised slice met +19.8 ps on the same
-  base (R27). The slew at two inputs of the decode's last gate still breaks the 0.32 ns limit
-  (0.389 ns in R27), because the script places and sizes the new gates without repair. Its
-  equivalence checks with the patched RTL (the change's reference
-  netlist and its final netlist) ended undecided at their 30 minute budgets, in R26 and in the
-  trials, with base or patched synthesis hints; a first, wrong polarity of the coarse gate that
-  the check found is mended. The revision's whole sign-off has not run since.
 - The far-echo partition meets its logic power goal by 0.12 mW (14.88 against 15.00 mW).
 - The clock gates of 1.1 drop the hold multiplexers of the registers whose enable they take
   over, so with `test_mode` high (scan capture) those registers load in every cycle, where 1.0
@@ -139,8 +116,14 @@ they rest on the typical view's hold times, which no derate covers.
   the top's 99 (`!core_rst_n` stuck at 1 in the settings gate's enable) changes what
   `core_settings` holds a few cycles before a transfer, and no bench run sees it; the bench is
   locked for this release, so it has no test for it. The top's 102 and the slice's 94 only keep
-  a gate open. The bars pass at every level (top 30 of 30 and 16 of 20, slice 28 of 30 and 18
-  of 20, far echo 29 of 30 and 15 of 20).
+  a gate open. The bars pass at every level (R29: tops 28 of 30 and 16 of 20, slices 28 of 30
+  and 18 of 20, far echo 29 of 30 and 15 of 20). R29's top draw has two further survivors that
+  the checks before the layouts did not draw, the top's 3 (a slice's `fine_symbol` bit inverted
+  in the regressor hold logic) and 11 (the far-echo window's `read_request` stuck at 1), listed
+  in [doc/verification.rst](doc/verification.rst) and not argued.
+- The late change's equivalence checks pass only with both syntheses' stages as hints and need
+  15 to 21 minutes on a loaded machine (R29), against a budget of 60; the first release run of
+  this design, R28, was stopped after the final netlist's check ran out of the earlier 30.
 - The memories have typical views only (see *Memory models*), so their timing, their power and
   the static drops stay estimates until slow and fast views exist. The memories' setup and hold
   times carry no derate.
@@ -151,7 +134,8 @@ they rest on the typical view's hold times, which no derate covers.
   (*Operating limits*): the coarse replica's dither floor while it adapts, and the lags between
   the fine taps and the coarse span at long loop delays.
 - The DRC of each level runs on a sample of its windows; the command does not report how many
-  distinct windows its draws covered together, and the rest stay unchecked.
+  distinct windows its draws covered together, and the rest stay unchecked. Release 1.1's
+  layouts had one draw each, in R29.
 - A Liberty view cannot hold the constraints' `-through` and `-to` exceptions, so the top's
   functional views (`make handoff`) keep the clock-to-output arc of `scan_out`, whose setup the
   functional constraints release, and the chip's functional constraints must release it too
@@ -176,8 +160,8 @@ here.
     make bench                               # the twelve testbench runs
 
 Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
-inputs changes. `make signoff` takes about three hours on 15 cores (183 minutes in R22, 194 in R20), of
-which the own checks take 72 minutes. `SIGNOFF_FLAGS=--release` applies the release bars.
+inputs changes. `make signoff` takes about two hours on 15 cores (118 minutes in R29; 183 in R22, whose own
+checks ran after the tops' sign-off rather than beside it). `SIGNOFF_FLAGS=--release` applies the release bars.
 
 ## Test
 
