@@ -116,6 +116,8 @@ eco: eco-route
 # the patched stages hold the change. The rule of eqcheck.mk takes its RTL and hints from the
 # base level.
 ECO_EQUIV_NETLIST ?= $(ECO_LAYOUT)/final.v
+# Lines of an equivalence log that name the check or its verdict, for the summary of make signoff
+ECO_EQUIVALENCE_SUMMARY = grep -h -E '^eqcheck|Verdict'
 # The final netlist's check took 17 minutes beside the other runs of this machine, and ran out
 # of 30 minutes beside the partitions' sign-off in the release run
 ECO_EQCHECK_WALL_S ?= 3600
