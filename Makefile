@@ -135,7 +135,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j 3 $(SIGNOFF_PARTITIONS:%=signoff-%) \
 	  SIGNOFF_THREADS=$$(( $(SIGNOFF_CORES) / 3 )) || status=1; \
 	wait $$final || status=1; wait $$golden || status=1; \
-	grep -h -E '^eqcheck|Verdict' $(ECO_EQUIVALENCE_LOGS); \
+	$(ECO_EQUIVALENCE_SUMMARY) $(ECO_EQUIVALENCE_LOGS); \
 	$(MAKE) --no-print-directory own-checks-layout > $(BUILD)/logs/own-checks-layout.log 2>&1 & layout=$$!; \
 	$(MAKE) --no-print-directory -k -j 2 $(SIGNOFF_TOPS:%=signoff-%) \
 	  SIGNOFF_THREADS=$$(( $(SIGNOFF_CORES) / 2 )) || status=1; \

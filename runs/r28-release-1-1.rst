@@ -190,7 +190,8 @@ Own checks
      - pass (SLVT slice 5.6%, far echo 13.0%, top 0.1%; top and slice drop 0.98% + 0.61% = 1.59% of 3%)
      - pass
 
-Excerpts of the sign-off logs and own-check reports are in ``runs/signoff/``.
+Excerpts of the sign-off logs and own-check reports are in ``runs/signoff/``, and the
+equivalence checks' verdict lines in ``tools/logs/eco_equivalence_r29.txt``.
 
 Hand-off
 --------
