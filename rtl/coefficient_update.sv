@@ -9,7 +9,7 @@ module coefficient_update #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      test_mode,
+  input  logic                      scan_en,
   input  logic                      clearing,
   input  logic [1:0]                clear_address,
   input  logic [1:0]                word_address,
@@ -523,21 +523,21 @@ module coefficient_update #(
   clock_gate u_coarse_gate (
     .clk         (clk),
     .enable      (~rst_n | clearing | coarse_active | (coarse_tail != 2'd0)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (coarse_clock)
   );
 
   clock_gate u_truncation_gate (
     .clk         (clk),
     .enable      (~rst_n | clearing | truncation_active | (truncation_tail != 2'd0)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (truncation_clock)
   );
 
   clock_gate u_fine_gate (
     .clk         (clk),
     .enable      (~rst_n | clearing | fine_active | (fine_tail != 2'd0)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (fine_clock)
   );
 

@@ -492,7 +492,7 @@ module echo_canceller (
   loop_delay_meter u_loop_delay_meter (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
-    .test_mode      (test_mode),
+    .scan_en        (scan_en),
     .start          (meter_start),
     .start_pair     (meter_pair),
     .start_exponent (meter_exponent),
@@ -542,7 +542,7 @@ module echo_canceller (
     .ring_transfer_pending  (ring_transfer_pending),
     .core_clk               (core_clk),
     .core_rst_n             (core_started),
-    .test_mode              (test_mode),
+    .scan_en                (scan_en),
     .core_command_done      (command_done),
     .core_settings          (settings),
     .core_command           (command),
@@ -559,7 +559,7 @@ module echo_canceller (
   ) u_status_transfer (
     .core_clk    (core_clk),
     .core_rst_n  (core_reset_n),
-    .test_mode   (test_mode),
+    .scan_en     (scan_en),
     .core_status (core_status),
     .ring_clk    (ring_clk),
     .ring_rst_n  (ring_reset_n),

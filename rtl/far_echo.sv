@@ -244,7 +244,7 @@ module far_echo (
   clock_gate u_update_gate (
     .clk         (core_clk),
     .enable      (gate_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (update_clk)
   );
 
@@ -254,7 +254,7 @@ module far_echo (
       .clk                 (core_clk),
       .update_clk          (update_clk),
       .rst_n               (reset_q),
-      .test_mode           (test_mode),
+      .scan_en             (scan_en),
       .take                (take[pair]),
       .code                (sym_data_q[pair]),
       .count               (count),

@@ -3,7 +3,7 @@
 module far_filter (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic                   test_mode,
+  input  logic                   scan_en,
   input  logic [9:0][11:0]       taps,
   input  logic [9:0][3:0]        codes,
   input  logic                   valid,
@@ -20,7 +20,7 @@ module far_filter (
   clock_gate u_product_gate (
     .clk         (clk),
     .enable      (valid),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 

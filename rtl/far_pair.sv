@@ -4,7 +4,7 @@ module far_pair (
   input  logic                 clk,
   input  logic                 update_clk,
   input  logic                 rst_n,
-  input  logic                 test_mode,
+  input  logic                 scan_en,
   input  logic                 take,
   input  logic [3:0]           code,
   input  logic [10:0]          count,
@@ -49,7 +49,7 @@ module far_pair (
   far_window u_window (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .take      (take),
     .code      (code),
     .count     (count),
@@ -65,7 +65,7 @@ module far_pair (
   clock_gate u_offset_gate (
     .clk         (clk),
     .enable      (!rst_n || move),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (offset_clk)
   );
 
@@ -91,7 +91,7 @@ module far_pair (
   clock_gate u_taken_gate (
     .clk         (clk),
     .enable      (!rst_n || move || (take && (taken != 12'hFFF))),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (taken_clk)
   );
 
@@ -198,7 +198,7 @@ module far_pair (
   far_filter u_filter (
     .clk       (clk),
     .rst_n     (rst_n),
-    .test_mode (test_mode),
+    .scan_en   (scan_en),
     .taps      (coefficients),
     .codes     (window[9:0]),
     .valid     (window_valid),

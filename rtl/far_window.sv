@@ -3,7 +3,7 @@
 module far_window (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             take,
   input  logic [3:0]       code,
   input  logic [10:0]      count,
@@ -67,7 +67,7 @@ module far_window (
   clock_gate u_shift_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
 
@@ -89,7 +89,7 @@ module far_window (
   clock_gate u_staging_gate (
     .clk         (clk),
     .enable      (read_issued),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (staging_clk)
   );
 
@@ -97,7 +97,7 @@ module far_window (
   clock_gate u_current_gate (
     .clk         (clk),
     .enable      (take && (window_slot == 3'd7)),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (current_clk)
   );
 

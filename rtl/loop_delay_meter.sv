@@ -3,7 +3,7 @@
 module loop_delay_meter (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_mode,
+  input  logic        scan_en,
 
   // Start command
   input  logic        start,
@@ -89,7 +89,7 @@ module loop_delay_meter (
   clock_gate u_meter_gate (
     .clk         (clk),
     .enable      (clock_enable),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (meter_clock)
   );
 

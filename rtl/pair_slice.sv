@@ -192,7 +192,7 @@ module pair_slice #(
   ) u_symbol_history (
     .clk                     (core_clk),
     .rst_n                   (rst_n),
-    .test_mode               (test_mode),
+    .scan_en                 (scan_en),
     .accepting               (accepting),
     .symbol_valid            (sym_valid),
     .symbol_data             (sym_data),
@@ -245,7 +245,7 @@ module pair_slice #(
   clock_gate u_sum_gate (
     .clk         (core_clk),
     .enable      (ready),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (sum_clock)
   );
 
@@ -279,7 +279,7 @@ module pair_slice #(
 
   truncation_filter u_truncation_filter (
     .clk              (core_clk),
-    .test_mode        (test_mode),
+    .scan_en          (scan_en),
     .coefficient_word (coefficient_words[3]),
     .truncation_error (truncation_error),
     .filter_offset    (filter_offset),
@@ -334,7 +334,7 @@ module pair_slice #(
   ) u_coefficient_update (
     .clk                  (core_clk),
     .rst_n                (rst_n),
-    .test_mode            (test_mode),
+    .scan_en              (scan_en),
     .clearing             (clearing),
     .clear_address        (clear_count[1:0]),
     .word_address         (word_address),

@@ -19,7 +19,7 @@ module settings_transfer #(
   // Core side
   input  logic             core_clk,
   input  logic             core_rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic             core_command_done,
   output logic [WIDTH-1:0] core_settings,
   output logic [2:0]       core_command,
@@ -137,7 +137,7 @@ module settings_transfer #(
   clock_gate u_settings_gate (
     .clk         (core_clk),
     .enable      (take || !core_rst_n),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (settings_clock)
   );
 

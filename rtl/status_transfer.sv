@@ -6,7 +6,7 @@ module status_transfer #(
   // Core side
   input  logic             core_clk,
   input  logic             core_rst_n,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [WIDTH-1:0] core_status,
 
   // Ring side
@@ -51,7 +51,7 @@ module status_transfer #(
   clock_gate u_held_gate (
     .clk         (core_clk),
     .enable      (core_rst_n && send),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (held_clock)
   );
 

@@ -5,7 +5,7 @@ module symbol_history #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic                  test_mode,
+  input  logic                  scan_en,
   input  logic                  accepting,
   input  logic                  symbol_valid,
   input  logic [15:0]           symbol_data,
@@ -32,7 +32,7 @@ module symbol_history #(
   clock_gate u_history_gate (
     .clk         (clk),
     .enable      (take),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock)
   );
 
@@ -90,7 +90,7 @@ module symbol_history #(
   clock_gate u_regressor_gate (
     .clk         (clk),
     .enable      (take | regressor_delay_changed),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (regressor_clock)
   );
 

@@ -2,7 +2,7 @@
 
 module truncation_filter (
   input  logic             clk,
-  input  logic             test_mode,
+  input  logic             scan_en,
   input  logic [63:0]      coefficient_word,
   input  logic [7:0]       truncation_error,
   input  logic [4:0]       filter_offset,
@@ -29,7 +29,7 @@ module truncation_filter (
   clock_gate u_history_gate (
     .clk         (clk),
     .enable      (|history),
-    .test_enable (test_mode),
+    .test_enable (scan_en),
     .gated_clk   (history_clock)
   );
 
