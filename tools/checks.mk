@@ -7,7 +7,7 @@ CHECK_YOSYS ?= yosys
 CHECK_STA ?= sta
 CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 
-.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco check-targets check-targets-eco \
+.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck capture-check flat-timing flat-timing-eco check-targets check-targets-eco \
   grid-frozen-eco power-sources
 
 # Run every check, so that one failure does not hide the others, and fail at the end. The
@@ -45,6 +45,23 @@ xcheck:
 	@poppy sim -f $(CHECKS_DIR)/xcheck/files.f --top xcheck_tb --seed $(SEED) $(XCHECK_ARGS) \
 	  > $(CHECKS_DIR)/xcheck/xcheck.log 2>&1; \
 	python3 scripts/xcheck.py $(CHECKS_DIR)/xcheck/xcheck.log --status $$? --report $(CHECKS_DIR)/xcheck.txt
+
+# Scan capture and shift through the far-echo partition's clock gates, in Poppy. The run's
+# status goes through a file because the output is also shown as it runs.
+CAPTURE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/far_echo.json"))["files"]))') \
+  $(wildcard rtl/models/*.sv)
+capture-check:
+	@mkdir -p $(CHECKS_DIR)/capture
+	@printf '%s\n' $(CAPTURE_RTL) tests/capture_tb.sv > $(CHECKS_DIR)/capture/files.f
+	@echo "capture-check: simulating tests/capture_tb.sv"
+	@rm -f $(CHECKS_DIR)/capture/status
+	@{ poppy sim -f $(CHECKS_DIR)/capture/files.f --top capture_tb --seed $(SEED) 2>&1; \
+	  echo $$? > $(CHECKS_DIR)/capture/status; } | tee $(CHECKS_DIR)/capture/capture.log
+	@status=$$(cat $(CHECKS_DIR)/capture/status 2>/dev/null || echo missing); \
+	if [ "$$status" != 0 ]; then echo "capture-check: FAIL, the simulator exited with status $$status"; exit 1; fi; \
+	if grep -q 'capture-check: FAIL' $(CHECKS_DIR)/capture/capture.log \
+	  || ! grep -q '^capture-check: PASS' $(CHECKS_DIR)/capture/capture.log; then \
+	  echo "capture-check: FAIL, the run did not end in its PASS line"; exit 1; fi
 
 # Flat timing of the top over the partitions' netlists and parasitics, one session a corner and mode
 flat-timing:
