@@ -46,3 +46,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Test pin kept at the boundary
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "kept as a port for the top's test pins; the clock gates take scan_en as their test enable, so nothing inside reads it"
