@@ -51,3 +51,10 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "kept as a port for the top's test pins; the clock gates take scan_en as their test enable, so nothing inside reads it"
+
+# Clock gates on test_mode again
+[[fault]]
+name = "capture_gate_on_test_mode"
+patch = "tests/faults/capture_test_mode.patch"
+command = "make capture-check"
+says = "capture-check: FAIL capture, no symbol"
