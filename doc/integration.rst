@@ -89,7 +89,7 @@ handoff-check-negative``, which ``make handoff`` runs, takes one input delay out
 the top's functional constraints and passes only if the check then fails on that port.
 
 The kit's Liberty view of the clock gate ``ICGx1_ASAP7_75t_R`` puts a condition on its falling
-clock arc that disables the default arc when the gate is held open, as ``test_mode`` holds it
+clock arc that disables the default arc when the gate is held open, as ``scan_en`` holds it
 in the shift mode. A timer then leaves the registers behind the partitions' clock gates
 untimed. Sign-off and the check read a copy of the kit's sequential views without that
 condition, and you must do the same to time the shift mode inside a partition.
@@ -364,7 +364,11 @@ Scan and test
 -------------
 
 In scan shift, ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
-``test_mode`` holds every clock gate open. In functional operation tie or drive both to 0. The
+``scan_en`` holds every clock gate open. In scan capture, with ``scan_en`` at 0, each gate
+follows its functional enable, so a capture edge loads exactly the registers that a functional
+edge would load. No logic reads ``test_mode`` in this release. It is kept as a port of the block
+and of both partitions, so you can drive it from your test controller as before. In functional
+operation tie or drive both to 0. The
 block has twelve chains, each of one clock and none ending on a synchronizer stage. The scan
 flops have only an inverted output, so some chains invert:
 

@@ -106,12 +106,12 @@ bits, then pairs B, C and D.
      - 1
      - in
      -
-     - Scan shift enable
+     - Scan shift enable; also holds every clock gate open
    * - ``test_mode``
      - 1
      - in
      -
-     - Test mode; holds every clock gate open
+     - Test mode; read by no logic in this release, kept as a port
    * - ``scan_in``
      - 12
      - in

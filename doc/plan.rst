@@ -66,8 +66,11 @@ Clocks and modes
      - asynchronous to ``core_clk``
 
 In mode ``func`` both clocks run at their own periods and ``scan_en`` and ``test_mode`` are 0.
-In mode ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 and ``test_mode`` is 1. The
-partitions see ``core_clk`` only, so every clock-domain crossing is in the top.
+In mode ``shift`` every clock runs at 10 ns, ``scan_en`` is 1 and ``test_mode`` is 1, and
+``scan_en`` holds every clock gate open. No logic reads ``test_mode``, which stays a port of each
+level. Scan capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is therefore the logic of mode
+``func``, in which every clock gate follows its functional enable. The partitions see
+``core_clk`` only, so every clock-domain crossing is in the top.
 
 Number formats
 --------------
@@ -179,7 +182,7 @@ synchronous reset.
    * - ``scan_en``, ``test_mode``
      - 1, 1
      - in
-     - scan shift enable, clock-gate test enable
+     - scan shift and clock-gate test enable, test mode (read by no logic)
    * - ``scan_in``, ``scan_out``
      - 2, 2
      - in, out
@@ -461,7 +464,9 @@ Each of the coarse, truncation and fine update registers sits behind its own clo
 gate is open while the unit is enabled or a substitution for it is pending, for three cycles
 after both end (so that the words in flight are written), and during reset and the clear. Write
 enables and pipeline valids stay on the free-running clock. The gate's test enable is
-``test_mode``.
+``scan_en``, as for every clock gate of the design. The gate is then open in scan shift and
+follows its enable in scan capture. The registers behind a gate have no hold multiplexer, so a
+gate held open through capture would load them on every capture edge.
 
 Reset and clear
 ~~~~~~~~~~~~~~~

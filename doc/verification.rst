@@ -126,6 +126,25 @@ Runs
 The bench's runs take about 9 s together in two-state simulation and 23 s in four-state
 simulation. The late change has its own test, described in ``eco/README.rst``.
 
+Scan capture
+------------
+
+The bench runs the block in functional mode only. ``make capture-check`` tests scan capture and
+shift on the far-echo partition's RTL in the four-state simulator, in about a second. After a
+reset in functional mode it raises ``test_mode`` with ``scan_en`` low and watches two gated
+registers of every pair, the symbol count behind ``u_taken_gate`` and the window's write buffer
+behind ``u_shift_gate``. Both must hold across 16 edges while no symbol is taken, with a new
+code waiting on ``sym_data``, and must load on each of 8 edges while symbols are taken. With
+``scan_en`` high the count must then step on every edge with no symbol taken, which shows that
+shift opens the gates. The test prints a line for each phase and ends with ``capture-check:
+PASS``. A failure prints ``capture-check: FAIL`` lines and exits non-zero.
+
+The far-echo partition's sign-off plants a fault for this test. Its patch
+(``tests/faults/capture_test_mode.patch``) takes the test enable of both gates from
+``test_mode`` again, as in release 1.1. The test must then fail with ``capture-check: FAIL
+capture, no symbol``, because the count steps in capture with its enable low. You can repeat
+it with ``signoff run signoff/far_echo.toml --only faults``, which takes a few seconds.
+
 Mutants
 -------
 
