@@ -21,7 +21,7 @@ $(foreach partition,$(PARTITIONS),$(eval export VIEWS_DIR_$(partition) := $(CURD
 shared_scripts = flow/common/setup.tcl flow/common/procs.tcl flow/common/constraints.tcl \
   flow/common/summary.tcl flow/$(1)/setup.tcl $(wildcard tools/pnr*)
 stage_scripts_floorplan = scan_swap.tcl power.tcl
-stage_scripts_place = scan_stitch.tcl checks.tcl
+stage_scripts_place = scan_stitch.tcl spares.tcl checks.tcl
 stage_scripts_cts = clock.tcl
 stage_scripts_route = clock.tcl
 stage_scripts_finish = macro_pads.tcl

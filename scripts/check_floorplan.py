@@ -30,6 +30,8 @@ TARGETS = {
         "chains": {"core_clk": 2},
         "channel_um": (6.0, 12.0),
         "supply_layer": "M5",
+        "spare_groups": 24,
+        "spare_reach_um": 36.0,
     },
     "far_echo": {
         "utilization_pct": 53.0,
@@ -39,6 +41,8 @@ TARGETS = {
         "chains": {"core_clk": 2},
         "channel_um": (6.0, 12.0),
         "supply_layer": "M5",
+        "spare_groups": 18,
+        "spare_reach_um": 36.0,
     },
     "echo_canceller": {
         "edges": {
@@ -58,6 +62,8 @@ TARGETS = {
         "aspect": 2.5,
         "channel_max_um": 12.0,
         "supply_layer": "M7",
+        "spare_groups": 0,
+        "spare_reach_um": 0.0,
     },
 }
 
@@ -557,7 +563,8 @@ def check_scan(block, target, build, report):
         listed.update(record["flops"])
 
     # Every scan flop in a chain, every enable from the scan enable port
-    scan_flops = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
+    scan_flops = [inst for inst in block.getInsts()
+                  if inst.getMaster().getName().startswith("SDFH") and not inst.getName().startswith("spare_")]
     missing = [inst.getName() for inst in scan_flops if inst.getName() not in listed]
     report.check(not missing, f"{len(scan_flops)} scan flops, each in one chain"
                  + (f", not so: {' '.join(missing[:5])}" if missing else ""))
@@ -565,6 +572,91 @@ def check_scan(block, target, build, report):
              if driver_through_buffers(inst.findITerm("SE").getNet()) != "scan_en"]
     report.check(not loose, "every scan enable comes from scan_en"
                  + (f", not so: {' '.join(loose[:5])}" if loose else ""))
+
+
+def spare_mix(flow_dir):
+    """The group's cells and counts, as the spare-cell script lists them."""
+    with open(os.path.join(flow_dir, "common", "spares.tcl")) as handle:
+        text = handle.read()
+    found = re.search(r"set spare_mix \{([^}]*)\}", text)
+    tie = re.search(r"set spare_tie (\S+)", text)
+    if not found or not tie:
+        return None, None
+    fields = found.group(1).split()
+    return {fields[index]: int(fields[index + 1]) for index in range(0, len(fields), 2)}, tie.group(1)
+
+
+def check_spares(block, target, flow_dir, report):
+    mix, tie_master = spare_mix(flow_dir)
+    if mix is None:
+        report.check(False, "spare mix found in the spare-cell script")
+        return
+    groups = {}
+    for inst in block.getInsts():
+        found = re.match(r"spare_(\d+)_", inst.getName())
+        if found:
+            groups.setdefault(int(found.group(1)), []).append(inst)
+    report.check(len(groups) >= target["spare_groups"],
+                 f"{len(groups)} spare groups, at least {target['spare_groups']} planned")
+
+    # Each group whole, tied, open and held in place
+    faults = []
+    for group, insts in sorted(groups.items()):
+        counts = {}
+        ties = [inst for inst in insts if inst.getMaster().getName() == tie_master]
+        for inst in insts:
+            counts[inst.getMaster().getName()] = counts.get(inst.getMaster().getName(), 0) + 1
+        counts.pop(tie_master, None)
+        if counts != mix:
+            faults.append(f"group {group} holds {counts}")
+        if len(ties) != 1:
+            faults.append(f"group {group} has {len(ties)} tie cells")
+            continue
+        tie_net = ties[0].findITerm("L").getNet()
+        for inst in insts:
+            if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
+                faults.append(f"{inst.getName()} is not fixed ({inst.getPlacementStatus()})")
+            if inst in ties:
+                continue
+            for iterm in inst.getITerms():
+                if iterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                net = iterm.getNet()
+                name = f"{inst.getName()}/{iterm.getMTerm().getName()}"
+                if iterm.isInputSignal() and (net is None or tie_net is None or net.getName() != tie_net.getName()):
+                    faults.append(f"{name} is not on its group's tie")
+                if iterm.isOutputSignal() and net is not None and len(net.getITerms()) + len(net.getBTerms()) > 1:
+                    faults.append(f"{name} drives a load")
+    report.check(not faults, f"every spare group holds its mix, tied and open, and is fixed"
+                 + (f", not so: {'; '.join(faults[:4])}" if faults else ""))
+
+    # Farthest free row point from a group, on a 1 um sample
+    if not groups:
+        return
+    dbu = block.getDbUnitsPerMicron()
+    centres = []
+    for insts in groups.values():
+        boxes = [inst.getBBox() for inst in insts]
+        centres.append(((min(box.xMin() for box in boxes) + max(box.xMax() for box in boxes)) / 2,
+                        min(box.yMin() for box in boxes)))
+    obstructions = [(inst.getBBox().xMin(), inst.getBBox().yMin(), inst.getBBox().xMax(), inst.getBBox().yMax())
+                    for inst in block.getInsts() if inst.getMaster().isBlock()]
+    obstructions += [(blockage.getBBox().xMin(), blockage.getBBox().yMin(),
+                      blockage.getBBox().xMax(), blockage.getBBox().yMax()) for blockage in block.getBlockages()]
+    farthest = 0.0
+    for row in block.getRows():
+        box = row.getBBox()
+        for x in range(box.xMin(), box.xMax() + 1, dbu):
+            if any(x < x1 and x + 1 > x0 and box.yMin() < y1 and box.yMax() > y0
+                   for x0, y0, x1, y1 in obstructions):
+                continue
+            nearest = min(abs(x - cx) + abs(box.yMin() - cy) for cx, cy in centres)
+            farthest = max(farthest, nearest)
+    farthest /= dbu
+    limit = target["spare_reach_um"]
+    report.check(limit <= 0 or farthest <= limit,
+                 f"farthest free row point {farthest:.1f} um from a spare group"
+                 + (f", at most {limit:.1f}" if limit > 0 else ", no bound at this level"))
 
 
 def main():
@@ -610,6 +702,7 @@ def main():
     check_layers(block, definition, arguments.level, target, report,
                  os.path.join(root, "signoff"), os.path.join(root, "flow"))
     check_scan(block, target, arguments.build, report)
+    check_spares(block, target, os.path.join(root, "flow"), report)
 
     if report.failures:
         sys.exit(f"check_floorplan.py: {arguments.level} FAILED {report.failures} checks")

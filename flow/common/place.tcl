@@ -34,10 +34,18 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -density $placement_density \
   -random_seed $::env(SEED)
 
-# Repair slew, load and fanout, then legalize
+# Lay the spare-cell groups on their grid, among the placed cells
+source $flow_dir/common/spares.tcl
+
+# Repair slew, load and fanout, then legalize, and hold the spares where they landed
 estimate_parasitics -placement
 repair_design
 detailed_placement
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
 improve_placement -random_seed $::env(SEED)
 global_connect
 

@@ -40,6 +40,8 @@ set centre_strap_gap 0.3
 # Routing
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
+# Repair setup on the extracted wires of the routed layout
+set routed_setup_repair 1
 
 # Scan chains: scan-in port, scan-out port, clock
 set scan_chains {
@@ -47,6 +49,10 @@ set scan_chains {
   {scan_in[11] scan_out[11] ring_clk}
 }
 set scan_exclude {*_sync.stage_*}
+
+# Spare cells: one group in each grid cell that is at least a quarter free row. The top's
+# logic stands between the slices and the keep-out, so its pitch is twice the partitions'.
+set spare_pitch 52
 
 # Placement
 set placement_density 0.6

@@ -35,6 +35,8 @@ set supply_strap {width 0.216 spacing 0.216 pitch 5.4 offset 1.35}
 # Routing
 set signal_layers {M2 M5}
 set clock_layers {M4 M5}
+# Repair setup on the extracted wires of the routed layout
+set routed_setup_repair 1
 
 # Scan chains: scan-in port, scan-out port, clock
 set scan_chains {
@@ -42,6 +44,10 @@ set scan_chains {
   {scan_in[1] scan_out[1] core_clk}
 }
 set scan_exclude {}
+
+# Spare cells: a leg of 36 um from an x1 gate adds 45 ps at SS, and macros stretch the
+# farthest distance to about 1.3 pitches
+set spare_pitch 26
 
 # Placement
 set placement_density 0.62
