@@ -16,6 +16,13 @@ if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
 
+# Stop before routing when the routed-layout setup repair is expected and the router has no
+# step for it, since the layout would reach sign-off with less slack and no word why
+set routed_repair_available [expr {[llength [info procs repair_routed]] > 0}]
+if {$routed_setup_repair && !$routed_repair_available} {
+  error "route: the routed-layout setup repair is expected, and the router defines no step for it"
+}
+
 # Global route, leaving a quarter of each layer for the detailed router
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
 global_route -congestion_report_file $report_dir/congestion.rpt
@@ -38,10 +45,13 @@ detailed_route -output_drc $report_dir/route_drc.rpt \
   -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
   -or_seed $::env(SEED)
 
-# Repair setup that the extracted wires miss, where the router has a step for routed layouts.
+# Repair setup that the extracted wires miss.
 # Sign-off read setup about 6 ps better than this extraction in release 1.0, so 5 ps is kept.
-if {[llength [info procs repair_routed]] > 0} {
+if {$routed_setup_repair} {
+  puts "Routed-layout setup repair: run, with a 5 ps margin"
   repair_routed 5
+} else {
+  puts "Routed-layout setup repair: not run, since the level does not ask for it"
 }
 check_antennas -report_file $report_dir/antennas.rpt
 
