@@ -9,9 +9,8 @@ set port_output 550
 # Test enables
 # The flow leaves them free, so that the shift paths get their hold repair.
 if {![info exists free_test_enables] || !$free_test_enables} {
-  # Scan shift is off in functional mode.
+  # Scan shift is off and clock gates follow their enables.
   set_case_analysis 0 [get_ports scan_en]
-  # Clock gates follow their enables in functional mode.
   set_case_analysis 0 [get_ports test_mode]
 }
 

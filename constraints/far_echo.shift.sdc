@@ -7,9 +7,9 @@ set port_input 4000
 set port_output 4000
 
 # Test enables
-# Every scan flop shifts.
+# Every scan flop shifts, and every clock gate is held open.
 set_case_analysis 1 [get_ports scan_en]
-# Every clock gate is held open while shifting.
+# Test mode is high in every test mode, though no logic reads it.
 set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] far_echo.sdc]

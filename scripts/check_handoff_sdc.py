@@ -19,7 +19,7 @@ KIT_FLAVORS = ("R", "L", "SL")
 MACROS = ("fakeregfile_64x64", "fakeram7_256x32")
 PHYSICAL_ONLY = re.compile(r"(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)")
 # The kit's clock gates give their falling clock arc a condition that disables the default arc
-# when the gate is held open, as test_mode holds it in shift mode, and the registers behind
+# when the gate is held open, as scan_en holds it in shift mode, and the registers behind
 # them are then untimed. Sign-off reads a copy without that condition, and so does this check.
 CLOCK_GATE_FAULT = re.compile(r'(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";')
 TIME_LIMIT_S = 1800
