@@ -62,7 +62,7 @@ TARGETS = {
         "aspect": 2.5,
         "channel_max_um": 12.0,
         "supply_layer": "M7",
-        "spare_groups": 0,
+        "spare_groups": 6,
         "spare_reach_um": 0.0,
     },
 }

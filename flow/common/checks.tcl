@@ -7,6 +7,26 @@ set faults {}
 # the library warnings of the first update stay out of the check's own output.
 tee -quiet -variable timing_messages "report_worst_slack -max"
 tee -variable setup_messages "check_setup -verbose"
+
+# Spare flops have their clock pin tied, so they are listed as unclocked: drop their pins, and
+# the count line when they are all that it counts
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    incr spare_flops
+  }
+}
+set kept {}
+foreach line [split $setup_messages "\n"] {
+  if {[regexp {^\s+spare_\d+_\w+/CLK$} $line]} {
+    continue
+  }
+  if {[regexp {There are (\d+) unclocked register/latch pins} $line -> count] && $count == $spare_flops} {
+    continue
+  }
+  lappend kept $line
+}
+set setup_messages [join $kept "\n"]
 if {[string trim $setup_messages] ne ""} {
   lappend faults "constraints leave gaps:\n$setup_messages"
 }
