@@ -12,7 +12,7 @@ CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv 
 
 # Run every check, so that one failure does not hide the others, and fail at the end. The
 # checks of the layouts read no sign-off run; the targets checks read the sign-off runs.
-OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck flat-timing flat-timing-eco grid-frozen-eco power-sources
+OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck capture-check flat-timing flat-timing-eco grid-frozen-eco power-sources
 OWN_CHECKS_SIGNOFF := check-targets check-targets-eco
 own-checks own-checks-layout own-checks-signoff:
 	@status=0; \
