@@ -444,6 +444,34 @@ Both revisions use the same cell names, so you take every file of the block from
 revision's folder, and one chip cannot mix the two. What the change does and how it is built
 is in *Late change: no adaptation on full-scale ADC samples*.
 
+Change provisions
+-----------------
+
+Every level carries spare cells, so that a change of function after the base layers are
+released needs new metal masks only. The spares stand in groups on a regular grid: 24 groups
+in each slice and 18 in the far-echo partition at a pitch of 26 um, and groups at a pitch of
+52 um in the top, between the slices and the keep-out. Each group holds two inverters, two
+buffers, two NAND2, two NOR2, one each of AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2
+and AO22, and two scan flops. The cells are named ``spare_G_CELL_N`` after their group G, and
+each group's inputs hang on its own tie cell, ``spare_G_tie``, through the net
+``spare_G_tie_lo``.
+
+A change in metal uses them as follows:
+
+1. Pick the nearest group that holds the functions needed. No point of a partition's rows lies
+   more than 36 um from a group.
+2. Take the spare's inputs off the tie net and connect them to the signals, and connect its
+   output to the loads. An unused input stays on the tie.
+3. A spare flop has its clock pin on the tie. Connect it to the nearest leaf net of the clock
+   tree, and its scan input and enable to the chain where it joins, so that scan still reaches
+   it.
+4. Route the changed nets alone, keeping every other wire, and sign off the level again.
+
+All spares are locked in place, and the gates and ties carry the don't-touch flag, so no repair,
+resizing or power recovery in the flow moves, sizes or removes them. The flops, which the tree
+builder would stop on with that flag, have no timing path while their clock pin is tied. Their
+power is leakage alone.
+
 Estimates
 ---------
 

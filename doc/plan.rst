@@ -770,3 +770,68 @@ the memories. The top's analysis loads each partition with its own run's power l
 memories' Liberty share, so that every memory counts at the required figure: 35.0 mW for a
 slice and 31.9 mW for the far-echo partition. The memories' views are typical only, so these
 powers and the drops that follow from them are estimates.
+
+Spare cells
+~~~~~~~~~~~
+
+Every level carries groups of spare cells, so that a change of function after the base layers
+are released can be made in metal alone. Each group holds 19 cells of the regular threshold
+flavor, laid in one row: two ``INVx1``, two ``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one each
+of ``AND2x2``, ``OR2x2``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``XNOR2x1`` and ``AO22x1``, and two ``SDFHx1`` scan flops. The kit has no two-input multiplexer,
+so ``AO22x1`` with a spare inverter on the select serves as one. Every input of a group is held
+low by one ``TIELOx1`` of its own, and every output is left open.
+
+The groups are placed after global placement, one in each cell of a grid over the core that
+is at least a quarter free row. Within its grid cell a group takes the free stretch of row
+nearest the cell's centre, clear of macros, partitions, their halos and the keep-out. The
+spares are then locked in place and held out of every repair, resizing and power recovery.
+The spare flops are the exception, since a flop held so stops the tree builder. They stay off
+the clock tree with their clock pin tied low: on a leaf each would cost clock power in every
+cycle and load its leaf, while a change that uses one joins it to the nearest leaf net.
+
+The pitch follows from the wire delay that a change may add. A spare put into an existing path
+adds a wire from the path to the spare and one back. At SS an x1 gate drives 6.5 ps per fF
+and a signal wire has 0.173 fF and 0.032 kOhm per um, so one leg of d um costs about
+1.13 d + 0.0028 d² ps. The plan allows 45 ps a leg, under 5% of the period, which gives
+d = 36 um. On a grid of pitch p the farthest free row point lies p from a group in open rows,
+and macros stretch that to about 1.3 p, so the partitions use a pitch of 26 um. The top's cells
+stand mostly between the slices and the keep-out, and its narrow channels hold only port
+buffers and repeaters, which the quarter rule leaves without groups. The top uses twice the
+partitions' pitch, which keeps its spares near 1% of its cells.
+
+The count is about 1% of each level's cells, from the scale of the late change (50 cells, 15
+of them register taps, in a slice of about 42,000). With two flops a group, the 15 register
+taps need eight groups near the coefficient update, and a 1% fabric gives the slice 24 groups.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``pair_slice``
+     - ``far_echo``
+     - ``echo_canceller``
+   * - Grid
+     - 6 x 4, 26 um
+     - 7 x 3, 26 um
+     - 52 um
+   * - Groups
+     - 24
+     - 18
+     - see the run records
+   * - Spare cells (ties aside)
+     - 456
+     - 342
+     - see the run records
+   * - Farthest free row point from a group
+     - 28.8 um
+     - 33.3 um
+     - see the run records
+   * - One leg at that distance, at SS, from an x1 gate (from ``BUFx2``)
+     - 35 ps (19 ps)
+     - 41 ps (22 ps)
+     -
+
+The spares count in utilization and in power (leakage alone, since their inputs are tied), and
+in no cell target. The placement check holds each level to its group count, each group to its
+mix, its tie and open outputs, and the partitions to a farthest distance of 36 um.
