@@ -449,7 +449,7 @@ Change provisions
 
 Every level carries spare cells, so that a change of function after the base layers are
 released needs new metal masks only. The spares stand in groups on a regular grid: 24 groups
-in each slice and 18 in the far-echo partition at a pitch of 26 um, and groups at a pitch of
+in each slice and 20 in the far-echo partition at a pitch of 26 um, and groups at a pitch of
 52 um in the top, between the slices and the keep-out. Each group holds two inverters, two
 buffers, two NAND2, two NOR2, one each of AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2
 and AO22, and two scan flops. The cells are named ``spare_G_CELL_N`` after their group G, and
@@ -458,8 +458,8 @@ each group's inputs hang on its own tie cell, ``spare_G_tie``, through the net
 
 A change in metal uses them as follows:
 
-1. Pick the nearest group that holds the functions needed. No point of a partition's rows lies
-   more than 36 um from a group.
+1. Pick the nearest group that holds the functions needed. No point of a slice's rows lies
+   more than 36 um from a group, and none of the far-echo partition's more than 41 um.
 2. Take the spare's inputs off the tie net and connect them to the signals, and connect its
    output to the loads. An unused input stays on the tie.
 3. A spare flop has its clock pin on the tie. Connect it to the nearest leaf net of the clock

@@ -783,8 +783,11 @@ so ``AO22x1`` with a spare inverter on the select serves as one. Every input of 
 low by one ``TIELOx1`` of its own, and every output is left open.
 
 The groups are placed after global placement, one in each cell of a grid over the core that
-is at least a quarter free row. Within its grid cell a group takes the free stretch of row
-nearest the cell's centre, clear of macros, partitions, their halos and the keep-out. The
+is at least a quarter free row. A group takes the free stretch of row in its cell's column
+nearest the cell's centre, up to one cell above or below, clear of macros, partitions, their
+halos and the keep-out. In a partition it also keeps clear of the channels between macros and
+of their mouths, which carry the macros' read and write registers and their nets: a first
+layout with groups in those channels failed global routing at a channel's mouth. The
 spares are then locked in place and held out of every repair, resizing and power recovery.
 The spare flops are the exception, since a flop held so stops the tree builder. They stay off
 the clock tree with their clock pin tied low: on a leaf each would cost clock power in every
@@ -817,21 +820,24 @@ taps need eight groups near the coefficient update, and a 1% fabric gives the sl
      - 52 um
    * - Groups
      - 24
-     - 18
+     - 20
      - see the run records
    * - Spare cells (ties aside)
      - 456
-     - 342
+     - 380
      - see the run records
    * - Farthest free row point from a group
-     - 28.8 um
-     - 33.3 um
+     - 35.5 um
+     - 40.7 um
      - see the run records
    * - One leg at that distance, at SS, from an x1 gate (from ``BUFx2``)
-     - 35 ps (19 ps)
-     - 41 ps (22 ps)
+     - 44 ps (24 ps)
+     - 51 ps (28 ps)
      -
 
 The spares count in utilization and in power (leakage alone, since their inputs are tied), and
-in no cell target. The placement check holds each level to its group count, each group to its
-mix, its tie and open outputs, and the partitions to a farthest distance of 36 um.
+in no cell target. The far-echo partition's macro row is about 50 um tall, and since its
+channels hold no group, the registers in the middle of that row lie up to 41 um from a group,
+beyond the plan's 36 um. A change there drives the leg from a spare buffer. The placement
+check holds each level to its group count, each group to its mix, its tie and open outputs,
+the slice to a farthest distance of 36 um and the far-echo partition to 42 um.

@@ -41,8 +41,8 @@ TARGETS = {
         "chains": {"core_clk": 2},
         "channel_um": (6.0, 12.0),
         "supply_layer": "M5",
-        "spare_groups": 18,
-        "spare_reach_um": 36.0,
+        "spare_groups": 20,
+        "spare_reach_um": 42.0,
     },
     "echo_canceller": {
         "edges": {

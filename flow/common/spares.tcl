@@ -36,23 +36,35 @@ foreach {master_name count} $spare_mix {
 }
 incr group_width [[$db findMaster $spare_tie] getWidth]
 
-# Areas that hold no group: macros and partitions with their halos, and placement blockages
-# such as the keep-out
+# Areas that hold no cells: macros and partitions with their halos, and placement blockages
+# such as the keep-out. In a partition the channels between macros and the rows at their
+# mouths carry the macros' read and write registers and their nets, so no group stands within
+# a channel's width beside a macro or a mouth's height above and below it.
 set obstructions {}
+set kept_clear {}
 lassign $macro_halo halo_x halo_y
+set clear_x $halo_x
+set clear_y $halo_y
+if {[info exists macro_channel_width]} {
+  set clear_x [expr {max($halo_x, $macro_channel_width)}]
+  set clear_y [expr {$halo_y + $channel_mouth}]
+}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  set margin_x [expr {round($halo_x * $dbu)}]
-  set margin_y [expr {round($halo_y * $dbu)}]
-  lappend obstructions [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
-    [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+  foreach {list_name margin_x margin_y} [list obstructions $halo_x $halo_y kept_clear $clear_x $clear_y] {
+    set margin_x [expr {round($margin_x * $dbu)}]
+    set margin_y [expr {round($margin_y * $dbu)}]
+    lappend $list_name [list [expr {[$box xMin] - $margin_x}] [expr {[$box yMin] - $margin_y}] \
+      [expr {[$box xMax] + $margin_x}] [expr {[$box yMax] + $margin_y}]]
+  }
 }
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend obstructions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend kept_clear [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
 proc spare_span_free {x0 y0 x1 y1 obstructions} {
@@ -77,7 +89,8 @@ set step_y [expr {$core_height / $grid_rows}]
 set rows [$block getRows]
 set site_step [expr {10 * [[[lindex $rows 0] getSite] getWidth]}]
 
-# Find each group's place: the free stretch of row nearest the centre of its grid cell
+# Find each group's place: the free stretch of row nearest the centre of its grid cell, in
+# the cell's column
 set places {}
 for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -110,11 +123,13 @@ for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
       continue
     }
 
+    # The group may move up or down by one grid cell, so that one in a macro row's grid
+    # cell stands just clear of the macros' channels
     set best ""
     set best_distance 1e30
     foreach row $rows {
       set box [$row getBBox]
-      if {[$box yMin] < $cell_y0 || [$box yMax] > $cell_y1} {
+      if {[$box yMin] < $cell_y0 - $step_y || [$box yMax] > $cell_y1 + $step_y} {
         continue
       }
       set from [expr {max([$box xMin], $cell_x0)}]
@@ -128,7 +143,7 @@ for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
         if {$distance >= $best_distance} {
           continue
         }
-        if {[spare_span_free $x_snapped [$box yMin] [expr {$x_snapped + $group_width}] [$box yMax] $obstructions]} {
+        if {[spare_span_free $x_snapped [$box yMin] [expr {$x_snapped + $group_width}] [$box yMax] $kept_clear]} {
           set best [list $x_snapped [$box yMin] [$row getOrient]]
           set best_distance $distance
         }
@@ -136,6 +151,9 @@ for {set row_index 0} {$row_index < $grid_rows} {incr row_index} {
     }
     if {$best ne ""} {
       lappend places $best
+      lassign $best x y
+      set row_height [[[lindex $rows 0] getSite] getHeight]
+      lappend kept_clear [list $x $y [expr {$x + $group_width}] [expr {$y + $row_height}]]
     }
   }
 }
