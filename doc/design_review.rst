@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and had only the
 requirements and the plan. They worked concrete cases through it and reported faults that they
 could show. A second review of the plan added cases S1 to S5, and a review of the sign-off runs
-and their records added cases P1 to P5, and a reading of release 1.0 added H1 to H3. Each row gives the failing case, its severity, the fix
+and their records added cases P1 to P5, and a reading of release 1.0 added H1 to H3, and a reading of release 1.1 added J1 to J6. Each row gives the failing case, its severity, the fix
 now in *Echo and NEXT canceller: plan* or in the run records (or the reason for none), and the
 testbench run or flow run that covers it. Runs are named as in *Verification*, and flow runs as
 in the runs table.
@@ -293,3 +293,65 @@ Release 1.0 review
        run R29, and the README names R29; R29's record check found every figure equal.
      - the ``record`` check of the release run R29 of 1.1, at every level of both revisions
 
+Release 1.1 review
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - J1
+     - No level had spare cells, so once the base layers were released any change of
+       function, even the late change's eight-gate decode, would need new base layers for
+       all four slices.
+     - medium
+     - A spare-cell fabric at every level, placed after global placement on a grid whose
+       pitch follows from the wire delay that a change may add (*Spare cells* in the plan),
+       about 1% of each level's cells, tied, open, locked and kept out of repair.
+     - the placement check of every level (group count, mix, ties, open outputs, reach), which
+       failed on a placement without spares; the release run R31
+   * - J2
+     - Every clock gate took its test enable from ``test_mode``, and the registers behind the
+       gates have no hold multiplexer, so in scan capture (``test_mode`` high, ``scan_en`` low)
+       every gated register loaded in every cycle and capture differed from the function.
+     - medium
+     - Every gate takes its test enable from ``scan_en``: the clock runs in shift and follows
+       the functional enable in capture. ``test_mode`` stays a port and is read by no logic.
+     - ``make capture-check`` and its planted fault (the old connection), which the far-echo
+       partition's sign-off sees fail; the scan shift check of R31
+   * - J3
+     - The slice's gate on the filters' adder trees opens with ``ready``, and the registers
+       behind it go stale while the slice is not ready. The RTL's argument and the bench say that
+       no port sees them, but the formal checks ended undecided.
+     - medium
+     - Open: an assertion in the slice's RTL that nothing downstream takes a stale register,
+       with a planted fault on the gate's enable (see *Verification*, *Open for release 1.2*).
+     - none yet
+   * - J4
+     - Mutant survivors without a test or an argument: the top's 99 (the settings gate open in
+       every cycle, so ``core_settings`` follows ``held`` before a transfer) and the top's 3
+       and 11.
+     - medium
+     - Open: a bench run for 99 and a test or argument for 3 and 11 (see *Verification*).
+     - none yet
+   * - J5
+     - The routed-layout setup repair ran only where the router's hook defined it, so a run
+       without the hook reached sign-off with less slack and no line saying why.
+     - low
+     - Each level states that it expects the repair. The routing stage prints whether the
+       repair ran and stops before global routing when it is expected and missing.
+     - the routing stage of every level in R31; a routing session without the hook, from
+       R30's far-echo database, stopped with ``route: the routed-layout setup repair is
+       expected``
+   * - J6
+     - The records of 1.1 gave worst slacks but not worst paths, so nobody could tell from
+       them what limits the next speed or power step.
+     - low
+     - The run record of 1.2 names each level's worst setup and hold path and the flat
+       timing's, with the partitions that they cross and what dominates them.
+     - the run record of R31

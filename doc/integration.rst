@@ -449,8 +449,8 @@ Change provisions
 
 Every level carries spare cells, so that a change of function after the base layers are
 released needs new metal masks only. The spares stand in groups on a regular grid: 24 groups
-in each slice and 20 in the far-echo partition at a pitch of 26 um, and groups at a pitch of
-52 um in the top, between the slices and the keep-out. Each group holds two inverters, two
+in each slice and 20 in the far-echo partition at a pitch of 26 um, and 10 groups at a pitch
+of 52 um in the top, between the slices and the keep-out. Each group holds two inverters, two
 buffers, two NAND2, two NOR2, one each of AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2, XNOR2
 and AO22, and two scan flops. The cells are named ``spare_G_CELL_N`` after their group G, and
 each group's inputs hang on its own tie cell, ``spare_G_tie``, through the net

@@ -786,8 +786,7 @@ The groups are placed after global placement, one in each cell of a grid over th
 is at least a quarter free row. A group takes the free stretch of row in its cell's column
 nearest the cell's centre, up to one cell above or below, clear of macros, partitions, their
 halos and the keep-out. In a partition it also keeps clear of the channels between macros and
-of their mouths, which carry the macros' read and write registers and their nets: a first
-layout with groups in those channels failed global routing at a channel's mouth. The
+of their mouths, which carry the macros' read and write registers and their nets. The
 spares are then locked in place and held out of every repair, resizing and power recovery.
 The spare flops are the exception, since a flop held so stops the tree builder. They stay off
 the clock tree with their clock pin tied low: on a leaf each would cost clock power in every
@@ -817,23 +816,30 @@ taps need eight groups near the coefficient update, and a 1% fabric gives the sl
    * - Grid
      - 6 x 4, 26 um
      - 7 x 3, 26 um
-     - 52 um
+     - 11 x 4, 52 um
    * - Groups
      - 24
      - 20
-     - see the run records
+     - 10
    * - Spare cells (ties aside)
      - 456
      - 380
-     - see the run records
+     - 190
    * - Farthest free row point from a group
      - 35.5 um
      - 40.7 um
-     - see the run records
+     - 245.4 um, at the west end of the channel between the slice rows
    * - One leg at that distance, at SS, from an x1 gate (from ``BUFx2``)
      - 44 ps (24 ps)
      - 51 ps (28 ps)
      -
+
+The partitions' figures are from the placements of R31, and the top's from its placement on
+the partitions' early views in the CI run of eb8307c. The top's ten groups hold 1.7% of its
+cells, more than the plan's 1%, because the quarter rule keeps every grid cell that the top's
+logic area touches. Its channels keep no group, so a change at the far end of a channel pays
+for a long leg (about 310 ps from ``BUFx2`` at 245 um, so a repeater would be needed), and
+the top's pitch and rule stay open for a later release.
 
 The spares count in utilization and in power (leakage alone, since their inputs are tied), and
 in no cell target. The far-echo partition's macro row is about 50 um tall, and since its

@@ -306,14 +306,14 @@ argued above under their new numbers. Three survivors are new:
    This one is not equivalent. The gate then opens in every cycle, and since the gated register
    has no hold multiplexer, ``core_settings`` follows ``held`` from the first edge after a new
    settings word arrives, a few cycles before the transfer takes it. No bench run reads the
-   settings in those cycles, and the bench is locked for release 1.1, so the survivor stays a
-   listed miss.
+   settings in those cycles. The bench was locked for release 1.1, and no test for it has been
+   added since, so the survivor stays a listed miss.
 
 The release run R29 of 1.1 drew the same bars at every level (slice and late-change slice 28 of
 30 and 18 of 20, far-echo partition 29 of 30 and 15 of 20, both tops 28 of 30 and 16 of 20).
 The tops' draw there set aside mutants 20 and 23 by rule and drew two others, and two of the
 30 survive that the checks before the layouts did not draw. They are listed here and have not
-been argued; the bench is locked for this release, so neither has a new test:
+been argued. The bench was locked for release 1.1, and neither has a test yet:
 
 ``echo_canceller`` 3: symbol_history.sv line 67, ``fine_symbol[68]`` of ``u_slice_a`` inverted in ``if (tap < 12)``, in the logic of ``regressor_stay``
    Not argued.
@@ -321,3 +321,26 @@ been argued; the bench is locked for this release, so neither has a new test:
 ``echo_canceller`` 11: far_window.sv line 44, ``read_request`` of the far-echo partition's pair 1 stuck at 1
    Not argued. The window memory is then read in every cycle; whether any read that the
    workload does not request reaches an output was not shown.
+
+Open for release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The bench is no longer locked, and three items wait for it. None is done yet.
+
+- A run that kills the top's 99. From *Interface*, a core reset returns the far-echo offset to
+  its default, and a settings word that arrives later moves the window. A run that sets the
+  offsets, resets the core in mid-traffic and counts the symbols until the window is valid
+  would see the mutant, whose settings register takes the held offset during the reset.
+- A test or an argument for the top's 3 and 11.
+- An assertion on the slice's gate on the filters' adder trees: in every cycle in which a
+  register behind ``u_sum_gate`` is stale, no register downstream takes it. It would live in
+  the slice's RTL under a guard that synthesis ignores, with a planted fault on the gate's
+  enable.
+
+The sign-off's bench check takes at most twelve runs, and design.json lists twelve, so new runs
+go to the sign-off as an extra bench. New bench code must also leave the workload's port trace,
+which placement reads, unchanged.
+
+The mutant check of the top at this release's RTL (the CI run of eb8307c) drew the same
+mutants as R29 and caught 28 of 30 and 16 of 20 of the control mutants. Its survivors are 3, 11,
+97, 98, 99 and 102, as in R29.

@@ -358,3 +358,26 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 6,202 / 4,800 / 2,420; eco 6,207
      - :doc:`r28-release-1-1`
+   * - R30
+     - both revisions, every level
+     - 9330fcd
+     - first release run of 1.2, stopped at the slice's global routing (GRT-0116 at the gap
+       between macros 5 and 6); far echo to GDS
+     - far echo +11.4 (flow)
+     -
+     - far echo +7.4 (flow)
+     - 137% near (96.9, 31.9) um
+     -
+     -
+     - :doc:`r30-release-1-2-trials`
+   * - R31
+     - both revisions, every level
+     - a255585
+     - second release run of 1.2, spares clear of the macro channels; stopped at the same place
+     - far echo +15.6 (flow)
+     -
+     - far echo +11.4 (flow)
+     - 137% near (96.9, 31.9) um
+     -
+     -
+     - :doc:`r30-release-1-2-trials`

@@ -18,6 +18,27 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+Release 1.1 (commit daea28b, release run R29) is the signed-off release, and the figures in the
+table below are its own. Main holds the work toward release 1.2, which is not signed off at any
+level. Its first two release runs, R30 and R31, stopped at the slice's global routing
+([runs/r30-release-1-2-trials.rst](runs/r30-release-1-2-trials.rst)), so `make signoff` at the
+head of main stops there too. Release 1.2 adds, so far:
+
+- spare cells at every level, in groups of 19 cells on a grid (*Spare cells* in the plan, and
+  *Change provisions* in the integration guide), checked at every placement;
+- every clock gate's test enable on `scan_en`, so scan capture loads exactly what a functional
+  edge loads, with `make capture-check` and a planted fault that the far-echo partition's
+  sign-off sees fail;
+- a routing stage that prints whether the routed-layout setup repair ran, and stops when it is
+  expected and the router lacks it.
+
+| Spare fabric (1.2) | Slice | Far echo | Top |
+|---|---|---|---|
+| Groups, grid pitch | 24, 26 um | 20, 26 um | 10, 52 um |
+| Spare cells, share of synthesized cells | 456, 1.1% | 380, 1.2% | 190, 1.7% |
+| Farthest free row point from a group | 35.5 um | 40.7 um | 245.4 um |
+| From | placement of R31 | placement of R31 | CI run of eb8307c |
+
 Release 1.1 (commit daea28b, release run R29) takes a tenth off the logic power (power less the
 memories') of every level at the same clock, function and targets, and mends three faults of
 1.0's hand-off. Both revisions give SIGNOFF PASS with the release bars at every level, every own
@@ -104,23 +125,32 @@ they rest on the typical view's hold times, which no derate covers.
 ### Open
 
 - The far-echo partition meets its logic power goal by 0.12 mW (14.88 against 15.00 mW).
-- The clock gates of 1.1 drop the hold multiplexers of the registers whose enable they take
-  over, so with `test_mode` high (scan capture) those registers load in every cycle, where 1.0
-  held them. Functional mode, the bench and the equivalence checks are unaffected; a test
-  generator reads the netlist as built. The slice's gate on the filters' adder trees, which opens
-  with the slice's `ready`, lets those registers go stale while the slice is not ready: the ports
-  are the same in every cycle by the argument in the slice's RTL and by the bench, but no formal
-  check against release 1.0's RTL finished (the checks with `test_mode` held at 0 ended
-  undecided).
+- Release 1.2 is not signed off. The slice's global routing fails at its RTL (GRT-0116, 137%
+  of the tracks wanted near (96.9, 31.9) um, in the 5 um gap between the fifth and sixth
+  macros). The spares are not the cause: release 1.2's RTL without them fails at the same
+  place, and release 1.1's routes. The macro row's floorplan or the placement beside its gaps
+  needs a fix, then one release run of both revisions, the record file, and a run record that
+  names every level's worst paths.
+- In release 1.1's layouts the clock gates take `test_mode` as test enable, so in scan capture
+  every gated register loads in every cycle. Release 1.2's RTL mends that, but no layout of it
+  is signed off yet.
+- The slice's gate on the filters' adder trees, which opens with the slice's `ready`, lets
+  those registers go stale while the slice is not ready: the ports are the same in every cycle
+  by the argument in the slice's RTL and by the bench, but no formal check against release
+  1.0's RTL finished, and the assertion planned for release 1.2 is not written.
 - Mutants that survive on the new gates, from the RTL checks of each level before the layouts:
   the top's 99 (`!core_rst_n` stuck at 1 in the settings gate's enable) changes what
-  `core_settings` holds a few cycles before a transfer, and no bench run sees it; the bench is
-  locked for this release, so it has no test for it. The top's 102 and the slice's 94 only keep
-  a gate open. The bars pass at every level (R29: tops 28 of 30 and 16 of 20, slices 28 of 30
+  `core_settings` holds a few cycles before a transfer, and no bench run sees it yet. The
+  top's 102 and the slice's 94 only keep a gate open. The bars pass at every level (R29: tops 28 of 30 and 16 of 20, slices 28 of 30
   and 18 of 20, far echo 29 of 30 and 15 of 20). R29's top draw has two further survivors that
   the checks before the layouts did not draw, the top's 3 (a slice's `fine_symbol` bit inverted
   in the regressor hold logic) and 11 (the far-echo window's `read_request` stuck at 1), listed
-  in [doc/verification.rst](doc/verification.rst) and not argued.
+  in [doc/verification.rst](doc/verification.rst) and not argued. The bench is no longer
+  locked, but the tests for 99, 3 and 11 are not written. The top's draw at release 1.2's RTL
+  (CI run of eb8307c) has the same survivors.
+- The top's spares hold 1.7% of its cells, above the plan's 1%, and leave its channels 245 um
+  from a group at most. The far-echo partition's macro row leaves its middle 40.7 um from a
+  group, beyond the plan's 36 um.
 - The late change's equivalence checks pass only with both syntheses' stages as hints and need
   15 to 21 minutes on a loaded machine (R29), against a budget of 60; the first release run of
   this design, R28, was stopped after the final netlist's check ran out of the earlier 30.
