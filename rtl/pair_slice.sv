@@ -328,6 +328,39 @@ module pair_slice #(
     .rx_data             (rx_data)
   );
 
+  // Check that no stale sum reaches a sample-ready multiplexer. Each stage behind the
+  // gate records the core cycle whose products it holds; a stage k deep is current only
+  // when that is the cycle k edges back. Synthesis leaves the check out.
+`ifndef SYNTHESIS
+  // Trace none of the check, so that the power trace stays as it was.
+  /* verilator tracing_off */
+  if (1) begin : g_sum_check
+    int unsigned core_cycle;
+    int unsigned sum_cycle [1:3];
+
+    always_ff @(posedge core_clk) begin
+      core_cycle <= core_cycle + 1;
+    end
+
+    always_ff @(posedge sum_clock) begin
+      sum_cycle[1] <= core_cycle;
+      sum_cycle[2] <= sum_cycle[1];
+      sum_cycle[3] <= sum_cycle[2];
+    end
+
+    // The DAC code takes the coarse sum (two stages) in a cycle with ready_delayed[2]; the
+    // output stage registers the fine estimate (three stages) one cycle before it selects it
+    // with ready_delayed[4].
+    always @(posedge core_clk) begin
+      assert (!ready_delayed[2] || sum_cycle[2] == core_cycle - 2)
+        else $error("pair_slice: stale coarse sum selected for the DAC code");
+      assert (!(rst_n && ready_delayed[3]) || sum_cycle[3] == core_cycle - 3)
+        else $error("pair_slice: stale fine estimate selected for the cancelled sample");
+    end
+  end
+  /* verilator tracing_on */
+`endif
+
   // Coefficient update
   coefficient_update #(
     .FINE_TAPS (FINE_TAPS)
