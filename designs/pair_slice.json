@@ -56,13 +56,13 @@
     "plusargs": [
       "+test=workload",
       "+test=converge",
-      "+test=core_reset",
+      "+test=core_reset +then=settings_reset",
       "+test=ring_reset",
       "+test=cadence",
       "+test=fullscale",
       "+test=far_window",
       "+test=meter",
-      "+test=adapt_control",
+      "+test=adapt_control +then=coarse_delay",
       "+test=registers",
       "+test=coefficients",
       "+test=adc_gaps"

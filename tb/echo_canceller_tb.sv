@@ -127,7 +127,13 @@ module echo_canceller_tb;
   // run state
   bit    run_requested = 0;
   bit    run_done = 0;
+  // Kept out of the power trace, which must stay as it was
+  /* verilator tracing_off */
+  bit    then_requested = 0;
+  bit    then_done = 0;
+  /* verilator tracing_on */
   string test_name;
+  string then_name;
   string case_folder;
   int    edge_next;
   int    case_edges;
@@ -2536,6 +2542,8 @@ module echo_canceller_tb;
     int watchdog_us;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "";
+    if (!$value$plusargs("then=%s", then_name))
+      then_name = "";
     case_folder = {"tests/cases/", test_name};
     void'($value$plusargs("case=%s", case_folder));
     watchdog_us = 100;
@@ -2548,6 +2556,11 @@ module echo_canceller_tb;
     $display("%s: started", test_name);
     run_requested = 1;
     wait (run_done);
+    if (then_name != "") begin
+      $display("%s: done, %s follows", test_name, then_name);
+      then_requested = 1;
+      wait (then_done);
+    end
     wait_edges(4);
     $display("BENCH PASS");
     $finish;
@@ -2642,11 +2655,152 @@ module echo_canceller_tb;
     end
   end
 
+  // Runs that can also follow another run, named by +then=
+  initial begin
+    wait (run_requested);
+    if (test_name == "settings_reset") begin
+      run_settings_reset();
+      run_done = 1;
+    end else if (then_name == "settings_reset") begin
+      wait (then_requested);
+      run_settings_reset();
+      then_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_requested);
+    if (test_name == "coarse_delay") begin
+      run_coarse_delay();
+      run_done = 1;
+    end else if (then_name == "coarse_delay") begin
+      wait (then_requested);
+      run_coarse_delay();
+      then_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_requested);
+    if (!(then_name inside {"", "settings_reset", "coarse_delay"}))
+      fail($sformatf("unknown follow-on run '%s'", then_name));
+  end
+
   initial begin
     wait (run_requested);
     if (!(test_name inside {"workload", "converge", "fullscale", "adc_gaps", "registers", "core_reset", "ring_reset",
-                            "cadence", "meter", "far_window", "adapt_control", "coefficients"}))
+                            "cadence", "meter", "far_window", "adapt_control", "coefficients", "settings_reset",
+                            "coarse_delay"}))
       fail($sformatf("unknown run '%s'", test_name));
   end
+
+  // runs that can follow another
+
+  // A core reset returns the core's settings to their reset values, and the ring's values come back
+  // with the first set sent after the node sees the core out of reset. A far-echo offset other than
+  // 16 therefore moves the window again when that set arrives, and the window stays invalid until
+  // offset + 19 symbols after it. The bound counts from the last STATUS read that still showed the
+  // core in reset, taken when the read was sent.
+  task automatic run_settings_reset();
+    logic [15:0] status;
+    int before_send;
+    int polls;
+    if (test_name == "settings_reset") begin
+      default_channel();
+      noise_amplitude = 2;
+      bring_up();
+    end
+    for (int q = 0; q < 4; q++)
+      far_mode[q] = 0;
+    start_traffic();
+    wait_edges(100);
+
+    $display("settings_reset: offset 17 for pair A, written before a core reset in mid-traffic");
+    reg_write(ADDR_FAR_OFFSET, 16'd17);
+    wait_status(16'h0FF9, 16'h0FF8, 100, "window of pair A valid at offset 17");
+    core_reset_request = 1;
+    wait_edges(8);
+    ring.idle(4);
+    release_aligned = 1;
+    core_reset_request = 0;
+    @(posedge core_rst_n);
+    #1ps;
+    before_send = 0;
+    status = 16'h0001;
+    for (polls = 0; polls < 40 && status[0]; polls++) begin
+      before_send = taken_late;
+      reg_read(ADDR_STATUS, status);
+    end
+    if (status[0])
+      fail("STATUS still shows the core in reset 40 reads after the release");
+    $display("settings_reset: %0d symbols taken before the last read that showed the core in reset", before_send);
+    symbols_after_reset(before_send + 35);
+    ring.idle(20);
+    expect_status(16'h0100, 16'h0000,
+                  $sformatf("%0d symbols after the core reset, offset 17 sent after the release", before_send + 35));
+    traffic_on = 1;
+    wait_status(16'h0FF9, 16'h0FF8, 40, "window of pair A valid after the set");
+    reg_expect(ADDR_FAR_OFFSET, 16'd17);
+    reg_write(ADDR_FAR_OFFSET, 16'd16);
+    wait_status(16'h0FF9, 16'h0FF8, 100, "window of pair A valid at offset 16");
+    wait_edges(100);
+  endtask
+
+  // With one symbol on every pair, the twelve own coarse taps of a phase see the same level in every
+  // update and stay equal. Loop-delay changes must keep them so: the regressors that the changed
+  // delay selects between symbols are the same symbol.
+  task automatic run_coarse_delay();
+    int first;
+    int value;
+    int nonzero;
+    if (test_name == "coarse_delay") begin
+      default_channel();
+      bring_up();
+    end
+    // Coarse step shift 8 with this noise keeps the loop stable and most updates away from zero.
+    noise_amplitude = 6;
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    reg_write(ADDR_STEP, 16'hE788);
+    reg_write(ADDR_LOOP_DELAY, 16'd8);
+
+    $display("coarse_delay: core reset, then one symbol on every pair");
+    start_traffic();
+    core_reset_request = 1;
+    wait_edges(8);
+    constant_symbols = 1;
+    constant_data = 16'h0000;
+    core_reset_request = 0;
+    @(posedge core_rst_n);
+    wait_status(16'h0FF9, 16'h0FF8, 100, "slices ready with one symbol");
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0001);
+    wait_edges(200);
+
+    $display("coarse_delay: loop delay of pair A between 12 and 8 with coarse adaptation");
+    for (int i = 0; i < 24; i++) begin
+      reg_write(ADDR_LOOP_DELAY, 16'd12);
+      ring.idle(3);
+      reg_write(ADDR_LOOP_DELAY, 16'd8);
+      ring.idle(3 + i % 3);
+    end
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    ring.idle(20);
+
+    nonzero = 0;
+    for (int p = 0; p < 4; p++) begin
+      coef_read(0, 0, p, 0, first);
+      nonzero |= first;
+      for (int tap = 1; tap < 12; tap++) begin
+        coef_read(0, tap / 8, p, tap % 8, value);
+        if (value != first)
+          fail($sformatf("coarse tap %0d of slice A in phase %0d reads %0d, tap 0 reads %0d", tap, p, value, first));
+      end
+      $display("coarse_delay: own coarse taps of slice A in phase %0d all read %0d", p, first);
+    end
+    if (nonzero == 0)
+      fail("no coarse tap of slice A adapted");
+    constant_symbols = 0;
+    reg_write(ADDR_STEP, 16'hE78E);
+    wait_edges(100);
+  endtask
 
 endmodule
