@@ -122,9 +122,27 @@ Runs
    * - ``test=adc_gaps``
      - Long and single-cycle gaps in ``adc_valid``: no update from a missing sample; the far
        echo adapts at step 15, where most updates come from the dither alone
+   * - ``test=settings_reset``
+     - ``FAR_OFFSET_A`` at 17, kept in the ring through a core reset in mid-traffic. The core's
+       offset returns to 16 and the ring's value comes back with the first set, which is sent
+       only once the node shows the core out of reset, so the window moves again when it
+       arrives. Counting from the last ``STATUS`` read that still showed bit 0 high (taken when
+       the read was sent), the window of pair A must still be invalid 35 symbols later, and
+       must then turn valid
+   * - ``test=coarse_delay``
+     - The same symbol on every pair after a core reset, coarse adaptation alone at step shift 8,
+       and 24 changes of ``LOOP_DELAY_A`` between 12 and 8. Every own coarse tap of a phase sees
+       the same level in every update, so taps 0 to 11 of slice A must read the same value in
+       each phase, and not all of them 0
 
-The bench's runs take about 9 s together in two-state simulation and 23 s in four-state
-simulation. The late change has its own test, described in ``eco/README.rst``.
+The last two runs can also follow another run in the same simulation: ``+test=core_reset
++then=settings_reset`` runs both, one after the other. The sign-off's bench check takes at most
+twelve runs, so design.json and the partitions' files run them this way, after ``core_reset``
+and ``adapt_control``. ``make bench`` runs each of the fourteen alone. The twelve entries of
+design.json take about 10 s together in two-state simulation. The figure of 23 s in four-state
+simulation is from before the last two runs were added. The workload's stimulus and its port
+trace, which placement reads, are the same byte for byte as before them, and new bench code
+must keep them so. The late change has its own test, described in ``eco/README.rst``.
 
 Scan capture
 ------------
@@ -144,6 +162,26 @@ The far-echo partition's sign-off plants a fault for this test. Its patch
 ``test_mode`` again, as in release 1.1. The test must then fail with ``capture-check: FAIL
 capture, no symbol``, because the count steps in capture with its enable low. You can repeat
 it with ``signoff run signoff/far_echo.toml --only faults``, which takes a few seconds.
+
+Stale sums behind the adder-tree gate
+-------------------------------------
+
+The slice gates the clock of its adder trees (``u_sum_gate``) with ``ready``, so the coarse sum
+(two register stages) and the fine estimate (three stages) go stale while the slice is not
+ready. They must reach no port, which the sample-ready multiplexers see to. An assertion in the
+slice's RTL checks this in every bench run, resets in mid-traffic included. Each stage behind the
+gate records the core cycle of the products that it holds, clocked by the gated clock itself,
+so a stage k deep is current only when that cycle is k edges back. The assertion fails when
+``ready_delayed[2]`` selects a coarse sum that is not current, or when the output stage
+registers a fine estimate that is not current in a cycle with ``ready_delayed[3]``, one cycle
+before ``ready_delayed[4]`` selects it. Synthesis leaves the check out (``SYNTHESIS`` is
+defined there), and so do the netlist simulations, where its names do not exist. It is also
+left out of the power trace.
+
+Its fault, ``tests/faults/sum_gate_late.patch``, opens the gate with ``ready_delayed[1]`` in
+place of ``ready``, one cycle late. The first coarse sum after every reset is then stale when it
+is selected, and the workload run stops with ``pair_slice: stale coarse sum selected for the
+DAC code``.
 
 Mutants
 -------
@@ -170,6 +208,15 @@ checks of the runs above catch mutants that survived the earlier runs, and both 
    * - ``far_echo`` 33
      - ``sts_ready`` of the far-echo partition stuck at 1
      - ``test=core_reset``: no status read after the reset shows bits 13:3 at 0
+   * - ``echo_canceller`` 99
+     - ``!core_rst_n`` stuck at 1 in the settings gate's enable, so ``core_settings`` follows
+       ``held`` from the end of the reset, before any set is taken
+     - ``test=settings_reset``: the window of pair A is valid 35 symbols after the last read
+       that showed the core in reset
+   * - ``echo_canceller`` 3
+     - Bit 0 of ``own_history[13]`` inverted in ``regressor_stay`` of slice A's tap 1 at
+       regressor delay 1 (loop delays 5 to 8)
+     - ``test=coarse_delay``: tap 1 differs from tap 0 in phase 3
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
@@ -305,9 +352,9 @@ argued above under their new numbers. Three survivors are new:
 ``echo_canceller`` 99: settings_transfer.sv line 139, ``!core_rst_n`` stuck at 1 in the settings gate's enable
    This one is not equivalent. The gate then opens in every cycle, and since the gated register
    has no hold multiplexer, ``core_settings`` follows ``held`` from the first edge after a new
-   settings word arrives, a few cycles before the transfer takes it. No bench run reads the
-   settings in those cycles. The bench was locked for release 1.1, and no test for it has been
-   added since, so the survivor stays a listed miss.
+   settings word arrives, a few cycles before the transfer takes it. After a core reset it takes
+   the set held from before the reset as soon as the reset ends. ``test=settings_reset`` now
+   catches it (see the table above).
 
 The release run R29 of 1.1 drew the same bars at every level (slice and late-change slice 28 of
 30 and 18 of 20, far-echo partition 29 of 30 and 15 of 20, both tops 28 of 30 and 16 of 20).
@@ -316,31 +363,49 @@ The tops' draw there set aside mutants 20 and 23 by rule and drew two others, an
 been argued. The bench was locked for release 1.1, and neither has a test yet:
 
 ``echo_canceller`` 3: symbol_history.sv line 67, ``fine_symbol[68]`` of ``u_slice_a`` inverted in ``if (tap < 12)``, in the logic of ``regressor_stay``
-   Not argued.
+   The net is the nibble ``own_history[13]``, which the mutant inverts in bit 0 where tap 1 at
+   regressor delay 1 selects it. The regressor gate loads ``regressor_stay`` only in a cycle
+   after a delay change with no symbol taken, and the coarse update of the next cycle uses it.
+   ``test=coarse_delay`` now catches it (see the table above).
 
 ``echo_canceller`` 11: far_window.sv line 44, ``read_request`` of the far-echo partition's pair 1 stuck at 1
-   Not argued. The window memory is then read in every cycle; whether any read that the
-   workload does not request reaches an output was not shown.
+   The input of ``ram_enable`` is then 1 in every cycle out of reset. ``ram_write`` and
+   ``ram_address`` follow ``write_request`` alone and do not change. This is the change of
+   ``far_echo`` 20 and 103 (``ram_enable`` high in every cycle through its input), here in
+   pair B, and their argument holds as written: the history holds the same symbols, every extra
+   read is of the word that the design reads in the same word period, and after a move or a
+   reset the window is not valid until every symbol in it comes from a read made after that.
+   The mutant applied by hand to all four pairs passes every run.
 
-Open for release 1.2
-~~~~~~~~~~~~~~~~~~~~
+Release 1.2
+~~~~~~~~~~~
 
-The bench is no longer locked, and three items wait for it. None is done yet.
+Release 1.2 takes every clock gate's test enable from ``scan_en``. The mutant check of the top
+at this release's RTL (the CI run of eb8307c) drew the same mutants as R29 and caught 28 of 30
+and 16 of 20 of the control mutants. Its survivors were 3, 11, 97, 98, 99 and 102, as in R29.
+With ``test=settings_reset`` and ``test=coarse_delay`` the counts are these:
 
-- A run that kills the top's 99. From *Interface*, a core reset returns the far-echo offset to
-  its default, and a settings word that arrives later moves the window. A run that sets the
-  offsets, resets the core in mid-traffic and counts the symbols until the window is valid
-  would see the mutant, whose settings register takes the held offset during the reset.
-- A test or an argument for the top's 3 and 11.
-- An assertion on the slice's gate on the filters' adder trees: in every cycle in which a
-  register behind ``u_sum_gate`` is stale, no register downstream takes it. It would live in
-  the slice's RTL under a guard that synthesis ignores, with a planted fault on the gate's
-  enable.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
 
-The sign-off's bench check takes at most twelve runs, and design.json lists twelve, so new runs
-go to the sign-off as an extra bench. New bench code must also leave the workload's port trace,
-which placement reads, unchanged.
+   * - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``echo_canceller``
+     - 29 of 30
+     - 17 of 20
+     - 11, 97, 98, 102
+   * - ``pair_slice``
+     - 28 of 30
+     - 18 of 20
+     - 22, 23, 92, 94
+   * - ``far_echo``
+     - 29 of 30
+     - 15 of 20
+     - 19, 91, 94, 96, 97, 105
 
-The mutant check of the top at this release's RTL (the CI run of eb8307c) drew the same
-mutants as R29 and caught 28 of 30 and 16 of 20 of the control mutants. Its survivors are 3, 11,
-97, 98, 99 and 102, as in R29.
+The top's and the far-echo partition's counts are from the mutant check at commit fbee3bd, the
+slice's from the mutant check at commit cfb7c9a, which ran the runs before the last two were
+added. Every survivor at the three levels is argued above.
