@@ -329,16 +329,19 @@ Release 1.1 review
        behind it go stale while the slice is not ready. The RTL's argument and the bench say that
        no port sees them, but the formal checks ended undecided.
      - medium
-     - Open: an assertion in the slice's RTL that nothing downstream takes a stale register,
-       with a planted fault on the gate's enable (see *Verification*, *Open for release 1.2*).
-     - none yet
+     - An assertion in the slice's RTL, left out of synthesis, that no stale sum of the gated
+       adder trees reaches a sample-ready multiplexer, resets in mid-traffic included.
+     - every bench run; the fault ``sum_gate_late`` (the gate opening a cycle late) fails it in
+       the slice's sign-off
    * - J4
      - Mutant survivors without a test or an argument: the top's 99 (the settings gate open in
        every cycle, so ``core_settings`` follows ``held`` before a transfer) and the top's 3
        and 11.
      - medium
-     - Open: a bench run for 99 and a test or argument for 3 and 11 (see *Verification*).
-     - none yet
+     - Bench runs ``settings_reset`` (after ``core_reset``) and ``coarse_delay`` (after
+       ``adapt_control``) catch 99 and 3; 11 is argued equivalent with the far-echo window's
+       earlier survivors.
+     - the mutant check of the top at fbee3bd (29 of 30, 17 of 20)
    * - J5
      - The routed-layout setup repair ran only where the router's hook defined it, so a run
        without the hook reached sign-off with less slack and no line saying why.

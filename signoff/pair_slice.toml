@@ -52,3 +52,9 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 what = "unread_input"
 names = ["test_mode"]
 reason = "kept as a port for the top's test pins; the clock gates take scan_en as their test enable, so nothing inside reads it"
+
+# Adder-tree gate opening a cycle late
+[[fault]]
+name = "sum_gate_late"
+patch = "tests/faults/sum_gate_late.patch"
+fails = "bench"

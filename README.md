@@ -137,7 +137,8 @@ they rest on the typical view's hold times, which no derate covers.
 - The slice's gate on the filters' adder trees, which opens with the slice's `ready`, lets
   those registers go stale while the slice is not ready: the ports are the same in every cycle
   by the argument in the slice's RTL and by the bench, but no formal check against release
-  1.0's RTL finished, and the assertion planned for release 1.2 is not written.
+  1.0's RTL finished. Release 1.2 adds a bench assertion that no stale sum is selected, which
+  holds in every bench run and fails on a planted fault.
 - Mutants that survive on the new gates, from the RTL checks of each level before the layouts:
   the top's 99 (`!core_rst_n` stuck at 1 in the settings gate's enable) changes what
   `core_settings` holds a few cycles before a transfer, and no bench run sees it yet. The
@@ -145,9 +146,9 @@ they rest on the typical view's hold times, which no derate covers.
   and 18 of 20, far echo 29 of 30 and 15 of 20). R29's top draw has two further survivors that
   the checks before the layouts did not draw, the top's 3 (a slice's `fine_symbol` bit inverted
   in the regressor hold logic) and 11 (the far-echo window's `read_request` stuck at 1), listed
-  in [doc/verification.rst](doc/verification.rst) and not argued. The bench is no longer
-  locked, but the tests for 99, 3 and 11 are not written. The top's draw at release 1.2's RTL
-  (CI run of eb8307c) has the same survivors.
+  in [doc/verification.rst](doc/verification.rst). Release 1.2's bench catches 99 and 3 with
+  the runs `settings_reset` and `coarse_delay`, and 11 is argued equivalent; the top's mutant
+  check at fbee3bd gives 29 of 30 and 17 of 20.
 - The top's spares hold 1.7% of its cells, above the plan's 1%, and leave its channels 245 um
   from a group at most. The far-echo partition's macro row leaves its middle 40.7 um from a
   group, beyond the plan's 36 um.
