@@ -69,13 +69,13 @@
     "plusargs": [
       "+test=workload +case=tests/cases_rev2/workload",
       "+test=converge +case=tests/cases_rev2/converge",
-      "+test=core_reset",
+      "+test=core_reset +then=settings_reset",
       "+test=ring_reset",
       "+test=cadence",
       "+test=fullscale +case=tests/cases_rev2/fullscale",
       "+test=far_window",
       "+test=meter",
-      "+test=adapt_control",
+      "+test=adapt_control +then=coarse_delay",
       "+test=registers",
       "+test=coefficients",
       "+test=adc_gaps +case=tests/cases_rev2/adc_gaps"
