@@ -112,7 +112,9 @@ proc place_macro_pairs {pairs x row_center channel mouth gap} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set spans {}
+  set extents {}
   foreach pair $pairs {
+    set pair_left $x
     set first_width [microns [[[$block findInst [lindex $pair 0]] getMaster] getWidth]]
     if {[llength $pair] == 1} {
       set orientations {R0}
@@ -134,6 +136,7 @@ proc place_macro_pairs {pairs x row_center channel mouth gap} {
       set high [expr {max($high, $y + $height)}]
       set x [expr {$x + $width + $channel}]
     }
+    lappend extents [list $pair_left [expr {$x - $channel}] $low $high]
     set x [expr {$x - $channel + $gap}]
     lappend spans [list $low $high]
 
@@ -144,7 +147,70 @@ proc place_macro_pairs {pairs x row_center channel mouth gap} {
       [odb::dbBlockage_create $block {*}$box] setSoft
     }
   }
+  block_macro_gaps $extents
   return [list [lindex $spans 0] [lindex $spans end]]
+}
+
+# The gaps between macro pairs and the strips between the row's ends and the core's edges
+# face only the macros' backs, whose obstruction reaches M4, so every net of a cell placed
+# there leaves through a mouth a few microns wide. At release 1.2's netlist the slice put
+# 600 cells in each 5 um gap and its global route overflowed at a mouth (137%). The rows
+# there are cut, so the gaps hold no cells and their tracks carry nets across the row. A
+# hard placement blockage would leave the taps and end caps there illegal.
+proc block_macro_gaps {extents} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set edges [list [microns [$core xMin]]]
+  foreach extent $extents {
+    lappend edges {*}[lrange $extent 0 1]
+  }
+  lappend edges [microns [$core xMax]]
+  set removed 0.0
+  for {set index 0} {$index <= [llength $extents]} {incr index} {
+    set left [lindex $edges [expr {2 * $index}]]
+    set right [lindex $edges [expr {2 * $index + 1}]]
+    set neighbours [lrange $extents [expr {max($index - 1, 0)}] [expr {min($index, [llength $extents] - 1)}]]
+    set bottom [tcl::mathfunc::max {*}[lmap extent $neighbours {lindex $extent 2}]]
+    set top [tcl::mathfunc::min {*}[lmap extent $neighbours {lindex $extent 3}]]
+    if {$right - $left > 0.0 && $top > $bottom} {
+      set removed [expr {$removed + [cut_rows_between $left $right $bottom $top]}]
+    }
+  }
+  puts [format "Macro row gaps: %.1f um2 of rows removed" $removed]
+}
+
+# Remove the sites from left to right of the rows that lie within bottom to top, keeping
+# the parts on either side. Returns the area removed.
+proc cut_rows_between {left right bottom top} {
+  set block [ord::get_db_block]
+  set removed 0.0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[microns [$box yMin]] < $bottom - 1e-3 || [microns [$box yMax]] > $top + 1e-3 ||
+        [microns [$box xMax]] <= $left || [microns [$box xMin]] >= $right} {
+      continue
+    }
+    set name [$row getName]
+    set site [$row getSite]
+    set spacing [$row getSpacing]
+    set orient [$row getOrient]
+    set direction [$row getDirection]
+    lassign [$row getOrigin] origin_x origin_y
+    set count [$row getSiteCount]
+    set site_width [microns $spacing]
+    set first_cut [expr {max(0, int(floor(($left - [microns $origin_x]) / $site_width + 1e-6)))}]
+    set last_cut [expr {min($count, int(ceil(($right - [microns $origin_x]) / $site_width - 1e-6)))}]
+    odb::dbRow_destroy $row
+    if {$first_cut > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient $direction $first_cut $spacing
+    }
+    if {$last_cut < $count} {
+      odb::dbRow_create $block ${name}_east $site [expr {$origin_x + $last_cut * $spacing}] $origin_y \
+        $orient $direction [expr {$count - $last_cut}] $spacing
+    }
+    set removed [expr {$removed + ($last_cut - $first_cut) * $site_width * [microns [expr {[$box yMax] - [$box yMin]}]]}]
+  }
+  return $removed
 }
 
 # Width of a row of macro pairs, or lone macros, with their channels
