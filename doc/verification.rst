@@ -137,12 +137,14 @@ Runs
 
 The last two runs can also follow another run in the same simulation: ``+test=core_reset
 +then=settings_reset`` runs both, one after the other. The sign-off's bench check takes at most
-twelve runs, so design.json and the partitions' files run them this way, after ``core_reset``
-and ``adapt_control``. ``make bench`` runs each of the fourteen alone. The twelve entries of
-design.json take about 10 s together in two-state simulation. The figure of 23 s in four-state
-simulation is from before the last two runs were added. The workload's stimulus and its port
-trace, which placement reads, are the same byte for byte as before them, and new bench code
-must keep them so. The late change has its own test, described in ``eco/README.rst``.
+twelve runs, so design.json and the files of the partitions and of the late-change revision
+(``designs/*_eco.json``) run them this way, after ``core_reset`` and ``adapt_control``. ``make
+bench`` runs each of the fourteen alone. The twelve entries of design.json take about 10 s
+together in two-state simulation. In four-state simulation (``make bench-4state``) the fourteen
+runs take about 8 s, and the target fails at present (see *Stale sums behind the adder-tree
+gate*). The workload's stimulus and its port trace, which placement reads, are the same byte for
+byte as before them, and new bench code must keep them so. The late change has its own test,
+described in ``eco/README.rst``.
 
 Scan capture
 ------------
@@ -180,8 +182,19 @@ left out of the power trace.
 
 Its fault, ``tests/faults/sum_gate_late.patch``, opens the gate with ``ready_delayed[1]`` in
 place of ``ready``, one cycle late. The first coarse sum after every reset is then stale when it
-is selected, and the workload run stops with ``pair_slice: stale coarse sum selected for the
-DAC code``.
+is selected, and each of the slice's twelve bench runs fails with ``pair_slice: stale coarse sum
+selected for the DAC code``. ``signoff run signoff/pair_slice.toml --only faults`` plants the
+fault and checks this in about 70 s.
+
+In four-state simulation the assertion fails in every run. At the first two edges of
+``core_clk`` (668 ps and 1,605 ps), before the slice's synchronous reset has acted,
+``ready_delayed`` and ``rst_n`` are unknown, so both assertions of each slice see X and report a
+stale sum. Each run of ``make bench-4state`` still ends with ``BENCH PASS``, but the simulator
+exits with an error, so the target fails. In a trial with the two assertions skipped while their
+operands are unknown, all fourteen runs passed in four states with no error. The RTL has not
+been changed yet, so the four-state run stays failed until the check is qualified in this way.
+The two-state bench and the sign-off's checks are not affected, because two-state simulation has
+no unknown values and the netlist simulations leave the check out.
 
 Mutants
 -------
@@ -269,7 +282,7 @@ in every cycle with a request captures every word that is written.
    for any 11-bit offset. Both counts pass that bound and stay above it, so the window's valid
    flag is the same in every cycle.
 
-``far_echo`` 20, 94 and 103: far_window.sv lines 48 and 42, ``ram_enable`` of the history macro high in every cycle (20 and 103 through its input in pairs D and C, 94 at its output in pair A)
+``far_echo`` 20, 94 and 103: far_window.sv lines 52 and 46, ``ram_enable`` of the history macro high in every cycle (20 and 103 through its input in pairs D and C, 94 at its output in pair A)
    The write enable and address are unchanged, so the history holds the same symbols. The macro
    now reads in every cycle without a write, and ``read_issued`` makes ``staging`` take each
    read. ``read_word`` stays the same through a word period of the window (slots 0 to 7), and no
@@ -282,13 +295,13 @@ in every cycle with a request captures every word that is written.
    during which the estimate is 0 and no tap is updated. By then every symbol in the window comes
    from a read made after the move, in the mutant as in the design.
 
-``far_echo`` 96: line 43, ``ram_enable && !ram_write`` stuck at 1 in ``read_issued`` (pair A)
+``far_echo`` 96: line 47, ``ram_enable && !ram_write`` stuck at 1 in ``read_issued`` (pair A)
    ``staging`` then copies the macro's read data in every cycle out of reset. The read data
    changes only at an edge that reads, and the design copies it in the cycle after every such
    edge, so both hold the same word from the first read after a reset on. Until then the window
    is not valid (see ``far_echo`` 20).
 
-``far_echo`` 97: line 43, reset value of ``read_issued`` inverted (pair D)
+``far_echo`` 97: line 47, reset value of ``read_issued`` inverted (pair D)
    ``staging`` copies the macro's read data during a reset of the partition and in the first
    cycle after it. The macro makes no access during the reset, and the reads that fill the window
    afterwards replace ``staging`` before the window is valid (see ``far_echo`` 20).
@@ -383,11 +396,14 @@ Release 1.2
 Release 1.2 takes every clock gate's test enable from ``scan_en``. The mutant check of the top
 at this release's RTL (the CI run of eb8307c) drew the same mutants as R29 and caught 28 of 30
 and 16 of 20 of the control mutants. Its survivors were 3, 11, 97, 98, 99 and 102, as in R29.
-With ``test=settings_reset`` and ``test=coarse_delay`` the counts are these:
+With ``test=settings_reset`` and ``test=coarse_delay`` in the bench of every level, the mutant
+check was run again at all five levels at commit b119444 (the mutant runs at b119444). The
+late-change levels ran on the patched copy of ``rtl/`` that ``make eco-rtl`` makes. The counts
+are these:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 20 38
+   :widths: 24 19 19 38
 
    * - Level
      - All modules
@@ -397,15 +413,63 @@ With ``test=settings_reset`` and ``test=coarse_delay`` the counts are these:
      - 29 of 30
      - 17 of 20
      - 11, 97, 98, 102
+   * - ``echo_canceller-eco``
+     - 29 of 30
+     - 17 of 20
+     - 11, 97, 98, 102
    * - ``pair_slice``
      - 28 of 30
-     - 18 of 20
-     - 22, 23, 92, 94
+     - 19 of 20
+     - 22, 23, 92
+   * - ``pair_slice-eco``
+     - 28 of 30
+     - 19 of 20
+     - 23, 24, 92
    * - ``far_echo``
      - 29 of 30
      - 15 of 20
      - 19, 91, 94, 96, 97, 105
 
-The top's and the far-echo partition's counts are from the mutant check at commit fbee3bd, the
-slice's from the mutant check at commit cfb7c9a, which ran the runs before the last two were
-added. Every survivor at the three levels is argued above.
+No survivor is new, and every one is argued above:
+
+* The slice's 22, 23 and 92 and the late-change slice's 23, 24 and 92 are at coefficient_update.sv
+  lines 152, 511 and 525 (170, 532 and 546 in the revision), argued as ``pair_slice`` 23, 24
+  and 92.
+* The far-echo partition's 19 and 105 hold the input of ``ram_enable`` high at far_window.sv line
+  52 in pairs D and C, 94 holds its output high at line 46 in pair A, and 96 and 97 are the
+  changes of ``read_issued`` at line 47. They are argued as ``far_echo`` 20, 103, 94, 96 and 97.
+  91 is ``far_echo`` 91.
+* Both tops keep 11, 97, 98 and 102 at the same lines as in the arguments for ``echo_canceller``
+  11, 97, 98 and 102 (lines 560 and 532 of the patched file for 97 and 98 of the revision).
+
+The two tops' 3 and 99 are caught by ``test=adapt_control +then=coarse_delay`` and
+``test=core_reset +then=settings_reset``, in the late-change top as in the base top. At both
+slices, 94 (symbol_history.sv line 92, argued above) survived at cfb7c9a. At b119444 the check set
+it aside by its rule, without proof, and drew another control mutant in its place, so the
+slices' control count rose from 18 to 19 of 20. In each slice, 99 (``command_valid`` stuck at 1
+in ``read_hit``) was proved equivalent and replaced. The tops' draws set 20 and 23 aside by rule
+as in R29, and the far-echo partition's set 7 aside and proved 3 and 15 equivalent.
+
+These checks were also run at b119444, each into its own output folder:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Faults of ``pair_slice``
+     - Pass in 72 s. With ``sum_gate_late.patch`` all twelve bench runs fail the assertion on a
+       stale coarse sum.
+   * - Faults of ``far_echo``
+     - Pass in 2 s. With ``capture_test_mode.patch``, ``make capture-check`` stops with
+       ``capture-check: FAIL capture, no symbol``.
+   * - Design and bench of ``pair_slice-eco`` and ``echo_canceller-eco``
+     - Pass, with the twelve entries that include the two new runs.
+   * - ``make bench-4state``
+     - Fail. All fourteen runs end with ``BENCH PASS``, but every run fails the slice's
+       stale-sum assertion at the first two edges, before reset (see *Stale sums behind the
+       adder-tree gate*).
+
+The top and both late-change levels have no fault to plant. Coverage, the netlist simulations
+and the layout checks were not run again for these changes.
