@@ -141,8 +141,7 @@ twelve runs, so design.json and the files of the partitions and of the late-chan
 (``designs/*_eco.json``) run them this way, after ``core_reset`` and ``adapt_control``. ``make
 bench`` runs each of the fourteen alone. The twelve entries of design.json take about 10 s
 together in two-state simulation. In four-state simulation (``make bench-4state``) the fourteen
-runs take about 8 s, and the target fails at present (see *Stale sums behind the adder-tree
-gate*). The workload's stimulus and its port trace, which placement reads, are the same byte for
+runs take about 15 s. The workload's stimulus and its port trace, which placement reads, are the same byte for
 byte as before them, and new bench code must keep them so. The late change has its own test,
 described in ``eco/README.rst``.
 
@@ -186,15 +185,12 @@ is selected, and each of the slice's twelve bench runs fails with ``pair_slice: 
 selected for the DAC code``. ``signoff run signoff/pair_slice.toml --only faults`` plants the
 fault and checks this in about 70 s.
 
-In four-state simulation the assertion fails in every run. At the first two edges of
-``core_clk`` (668 ps and 1,605 ps), before the slice's synchronous reset has acted,
-``ready_delayed`` and ``rst_n`` are unknown, so both assertions of each slice see X and report a
-stale sum. Each run of ``make bench-4state`` still ends with ``BENCH PASS``, but the simulator
-exits with an error, so the target fails. In a trial with the two assertions skipped while their
-operands are unknown, all fourteen runs passed in four states with no error. The RTL has not
-been changed yet, so the four-state run stays failed until the check is qualified in this way.
-The two-state bench and the sign-off's checks are not affected, because two-state simulation has
-no unknown values and the netlist simulations leave the check out.
+In four-state simulation the ready pipeline and ``rst_n`` are unknown at the first two edges of
+``core_clk`` (668 ps and 1,605 ps), before the slice's synchronous reset has acted. The check is
+skipped in those cycles, since an unknown operand would report a stale sum that no port can
+see. Before it was so qualified, every run of ``make bench-4state`` failed at those two edges
+in all four slices. The target now also names the simulator's exit status beside the run's
+last line, since each of those runs still ended with ``BENCH PASS``.
 
 Mutants
 -------
@@ -467,9 +463,9 @@ These checks were also run at b119444, each into its own output folder:
    * - Design and bench of ``pair_slice-eco`` and ``echo_canceller-eco``
      - Pass, with the twelve entries that include the two new runs.
    * - ``make bench-4state``
-     - Fail. All fourteen runs end with ``BENCH PASS``, but every run fails the slice's
-       stale-sum assertion at the first two edges, before reset (see *Stale sums behind the
-       adder-tree gate*).
+     - Failed at b119444: all fourteen runs ended with ``BENCH PASS``, but every run failed the
+       slice's stale-sum assertion at the first two edges, before reset. With the check skipped
+       while its operands are unknown, all fourteen pass with no error (15 s).
 
 The top and both late-change levels have no fault to plant. Coverage, the netlist simulations
 and the layout checks were not run again for these changes.

@@ -351,11 +351,14 @@ module pair_slice #(
     // The DAC code takes the coarse sum (two stages) in a cycle with ready_delayed[2]; the
     // output stage registers the fine estimate (three stages) one cycle before it selects it
     // with ready_delayed[4].
+    // Before the first reset edge the ready pipeline is unknown in four-state simulation.
     always @(posedge core_clk) begin
-      assert (!ready_delayed[2] || sum_cycle[2] == core_cycle - 2)
-        else $error("pair_slice: stale coarse sum selected for the DAC code");
-      assert (!(rst_n && ready_delayed[3]) || sum_cycle[3] == core_cycle - 3)
-        else $error("pair_slice: stale fine estimate selected for the cancelled sample");
+      if (!$isunknown({rst_n, ready_delayed[3:2]})) begin
+        assert (!ready_delayed[2] || sum_cycle[2] == core_cycle - 2)
+          else $error("pair_slice: stale coarse sum selected for the DAC code");
+        assert (!(rst_n && ready_delayed[3]) || sum_cycle[3] == core_cycle - 3)
+          else $error("pair_slice: stale fine estimate selected for the cancelled sample");
+      end
     end
   end
   /* verilator tracing_on */
