@@ -37,9 +37,10 @@ bench-4state:
 	for run in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  poppy sim -f $(BENCH_DIR)/4state/files.f --top echo_canceller_tb +test=$$run +period_ns=$(BENCH_PERIOD) \
-	    > $(BENCH_DIR)/4state/$$run.log 2>&1 || status=1; \
+	    > $(BENCH_DIR)/4state/$$run.log 2>&1; code=$$?; \
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(tail -1 $(BENCH_DIR)/4state/$$run.log); \
+	  if [ $$code -ne 0 ]; then status=1; last="$$last, but poppy exited with $$code"; fi; \
 	  printf '%-14s %6.2f s  %s\n' $$run $$seconds "$$last"; \
 	  if ! grep -qx 'BENCH PASS' $(BENCH_DIR)/4state/$$run.log || grep -q 'BENCH FAIL' $(BENCH_DIR)/4state/$$run.log; then \
 	    status=1; fi; \
