@@ -714,6 +714,10 @@ at y = 32.4 um, as four mirrored pairs (the west one flipped) and one single mac
 end. The pins of each pair face a shared vertical channel of 10.8 um that holds the read and write
 registers. The plan's first 7 um did not route: 658 nets had to leave one channel through room for
 492 tracks. Soft placement blockages 8 um high keep logic out of each channel's mouths.
+The gaps between pairs, which face only the macros' backs, and the strips between the row's
+ends and the core's edges have no rows. A cell there could reach the rest of the slice only
+through the gap's two mouths, and at release 1.2's netlist the 600 cells in one 5 um gap
+overfilled its mouth in global routing. Empty, the gaps' tracks carry nets across the row.
 
 .. list-table::
    :header-rows: 1
