@@ -185,12 +185,15 @@ is selected, and each of the slice's twelve bench runs fails with ``pair_slice: 
 selected for the DAC code``. ``signoff run signoff/pair_slice.toml --only faults`` plants the
 fault and checks this in about 70 s.
 
-In four-state simulation the ready pipeline and ``rst_n`` are unknown at the first two edges of
-``core_clk`` (668 ps and 1,605 ps), before the slice's synchronous reset has acted. The check is
-skipped in those cycles, since an unknown operand would report a stale sum that no port can
-see. Before it was so qualified, every run of ``make bench-4state`` failed at those two edges
-in all four slices. The target now also names the simulator's exit status beside the run's
-last line, since each of those runs still ended with ``BENCH PASS``.
+The check starts at the first core clock edge that sees ``rst_n`` low. Before it, the ready
+pipeline holds whatever the simulator starts it with: unknown in four-state simulation, random
+in the sign-off's netlist simulations, whose seeded runs of the far-echo partition and the top
+keep the slices as RTL. Checked from time zero, the assertion failed every four-state run at the
+first two edges of ``core_clk`` (668 ps and 1,605 ps), and every seeded netlist run of the
+far-echo partition at 1 ns (sign-off of 7a891b3). Qualified so, the seeded RTL runs of
+``workload`` and ``core_reset`` pass, and with the fault planted they still fail on the first
+stale coarse sum after reset. ``make bench-4state`` now also names the simulator's exit status
+beside the run's last line, since each of those runs still ended with ``BENCH PASS``.
 
 Mutants
 -------

@@ -351,9 +351,20 @@ module pair_slice #(
     // The DAC code takes the coarse sum (two stages) in a cycle with ready_delayed[2]; the
     // output stage registers the fine estimate (three stages) one cycle before it selects it
     // with ready_delayed[4].
-    // Before the first reset edge the ready pipeline is unknown in four-state simulation.
+    // Checked only once a reset has been seen: before it the ready pipeline holds whatever
+    // the simulator starts it with (unknown, or random in the netlist simulations).
+    bit reset_seen;
+
+    initial reset_seen = 1'b0;
+
     always @(posedge core_clk) begin
-      if (!$isunknown({rst_n, ready_delayed[3:2]})) begin
+      if (rst_n === 1'b0) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always @(posedge core_clk) begin
+      if (reset_seen && !$isunknown({rst_n, ready_delayed[3:2]})) begin
         assert (!ready_delayed[2] || sum_cycle[2] == core_cycle - 2)
           else $error("pair_slice: stale coarse sum selected for the DAC code");
         assert (!(rst_n && ready_delayed[3]) || sum_cycle[3] == core_cycle - 3)
