@@ -381,3 +381,16 @@ launching clock pin or the input's external delay to the endpoint).
      -
      -
      - :doc:`r30-release-1-2-trials`
+   * - R32
+     - both revisions, every level
+     - 7a891b3
+     - release bars in the working checkout, rows in the macro row's gaps cut: every level to
+       GDS and sign-off; failed gatesim (far echo, tops: the stale-sum assertion at 1 ns under
+       random start values), levels and record
+     - +12.0 / +29.9 / +30.2; eco +12.0 / +30.2
+     - 0
+     - +12.7 / +11.5 / +13.6; eco +12.7 / +13.6
+     - none
+     - 0
+     - 6,286 / 4,896 / 2,483; eco 6,292
+     - :doc:`r30-release-1-2-trials`
