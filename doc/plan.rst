@@ -806,9 +806,9 @@ stand mostly between the slices and the keep-out, and its narrow channels hold o
 buffers and repeaters, which the quarter rule leaves without groups. The top uses twice the
 partitions' pitch, which keeps its spares near 1% of its cells.
 
-The count is about 1% of each level's cells, from the scale of the late change (50 cells, 15
-of them register taps, in a slice of about 42,000). With two flops a group, the 15 register
-taps need eight groups near the coefficient update, and a 1% fabric gives the slice 24 groups.
+The count is about 1% of each level's cells, from the scale of the late change: 50 cells in
+release 1.1, in a slice of about 42,000, among them 6 new flops and gates that tap 15 existing
+registers. A 1% fabric gives the slice 24 groups, which hold 48 spare flops and 408 gates.
 
 .. list-table::
    :header-rows: 1
@@ -829,17 +829,20 @@ taps need eight groups near the coefficient update, and a 1% fabric gives the sl
      - 456
      - 380
      - 190
+   * - Share of the synthesized cells
+     - 1.1% of 41,923
+     - 1.2% of 32,967
+     - 1.7% of 11,233
    * - Farthest free row point from a group
-     - 35.5 um
+     - 35.3 um
      - 40.7 um
      - 245.4 um, at the west end of the channel between the slice rows
    * - One leg at that distance, at SS, from an x1 gate (from ``BUFx2``)
-     - 44 ps (24 ps)
+     - 43 ps (23 ps)
      - 51 ps (28 ps)
      -
 
-The partitions' figures are from the placements of R31, and the top's from its placement on
-the partitions' early views in the CI run of eb8307c. The top's ten groups hold 1.7% of its
+The figures are from the placements of release 1.2's release run, R33. The top's ten groups hold 1.7% of its
 cells, more than the plan's 1%, because the quarter rule keeps every grid cell that the top's
 logic area touches. Its channels keep no group, so a change at the far end of a channel pays
 for a long leg (about 310 ps from ``BUFx2`` at 245 um, so a repeater would be needed), and
@@ -851,3 +854,55 @@ channels hold no group, the registers in the middle of that row lie up to 41 um 
 beyond the plan's 36 um. A change there drives the leg from a spare buffer. The placement
 check holds each level to its group count, each group to its mix, its tie and open outputs,
 the slice to a farthest distance of 36 um and the far-echo partition to 42 um.
+
+``scripts/spare_plan.py`` shows which groups of the base slice would serve the late change if
+it were made in metal alone. It gives each cell that the late change adds the nearest free
+spare of its class (flop, buffer, logic gate), measured from where the revised layout
+placed it. On R33's layouts the late change adds 48 cells (6 flops, 15 buffers and 27 logic
+gates), and eleven of the 24 groups serve them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - 11
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 19
+     - 20
+     - 21
+     - 22
+     - 23
+   * - Cells taken
+     - 2
+     - 3
+     - 6
+     - 2
+     - 2
+     - 8
+     - 5
+     - 8
+     - 6
+     - 4
+     - 2
+   * - Farthest cell (um)
+     - 45.8
+     - 36.5
+     - 15.0
+     - 13.8
+     - 41.0
+     - 12.0
+     - 18.7
+     - 13.5
+     - 17.2
+     - 54.5
+     - 22.9
+
+Half of the cells find their spare within 11.8 um, and the farthest within 54.5 um. The match
+is by class, not by function: the late change's five-input gates (``AND5x1``, ``OR5x1``) and
+its ``OA331x1`` would each take two or three spare gates of a group, which the groups near the
+sample register and the coefficient update hold, and the new flops use 6 of the 48 spare
+flops.

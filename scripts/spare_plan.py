@@ -2,7 +2,7 @@
 # Spare plan of the late change
 """Show which spare groups of the base slice would take the late change's cells, had it been
 made in metal alone. Each cell that the late change added is given the nearest free spare of
-its class (register tap, buffer, logic gate); the table lists the groups used and the distance
+its class (flop, buffer, logic gate); the table lists the groups used and the distance
 from each cell's place in the revised layout to its spare.
 
 It reads the base and the revised slice's DEF with odb, so it runs itself again under
@@ -33,7 +33,7 @@ def load(definition):
 
 def kind(master):
     if master.startswith(("SDF", "DFF")):
-        return "register tap"
+        return "flop"
     if master.startswith("BUF"):
         return "buffer"
     if master.startswith("TIE"):
