@@ -13,10 +13,23 @@ proc problem {text} {
   puts "$::tag: problem: $text"
 }
 
-# A warning of check_setup, with the first few objects that it lists
+# A warning of check_setup, with the first few objects that it lists. Spare flops have their
+# clock pin tied off the tree, so their pins are dropped from the unclocked ones, and the
+# warning with them when they are all that it counts.
 proc setup_problem {message objects} {
   if {$message eq ""} {
     return
+  }
+  if {[regexp {There are (\d+) unclocked register/latch pins} $message -> count]} {
+    set others [lsearch -all -inline -not -regexp $objects {^spare_\d+_\w+/CLK$}]
+    set spares [expr {[llength $objects] - [llength $others]}]
+    if {$spares > 0} {
+      note "$spares spare flops unclocked, their clock pins tied"
+    }
+    if {[llength $others] == 0 && $count == $spares} {
+      return
+    }
+    set objects $others
   }
   if {[llength $objects] > 5} {
     set more [expr {[llength $objects] - 5}]
