@@ -314,7 +314,7 @@ Release 1.1 review
        pitch follows from the wire delay that a change may add (*Spare cells* in the plan),
        about 1% of each level's cells, tied, open, locked and kept out of repair.
      - the placement check of every level (group count, mix, ties, open outputs, reach), which
-       failed on a placement without spares; the release run R31
+       failed on a placement without spares; the release run R34
    * - J2
      - Every clock gate took its test enable from ``test_mode``, and the registers behind the
        gates have no hold multiplexer, so in scan capture (``test_mode`` high, ``scan_en`` low)
@@ -323,7 +323,7 @@ Release 1.1 review
      - Every gate takes its test enable from ``scan_en``: the clock runs in shift and follows
        the functional enable in capture. ``test_mode`` stays a port and is read by no logic.
      - ``make capture-check`` and its planted fault (the old connection), which the far-echo
-       partition's sign-off sees fail; the scan shift check of R31
+       partition's sign-off sees fail; the scan shift check of R34
    * - J3
      - The slice's gate on the filters' adder trees opens with ``ready``, and the registers
        behind it go stale while the slice is not ready. The RTL's argument and the bench say that
@@ -331,8 +331,8 @@ Release 1.1 review
      - medium
      - An assertion in the slice's RTL, left out of synthesis, that no stale sum of the gated
        adder trees reaches a sample-ready multiplexer, resets in mid-traffic included.
-     - every bench run; the fault ``sum_gate_late`` (the gate opening a cycle late) fails it in
-       the slice's sign-off
+     - every bench run, the seeded netlist runs and the four-state runs; the fault
+       ``sum_gate_late`` (the gate opening a cycle late) fails it in the slice's sign-off
    * - J4
      - Mutant survivors without a test or an argument: the top's 99 (the settings gate open in
        every cycle, so ``core_settings`` follows ``held`` before a transfer) and the top's 3
@@ -341,14 +341,14 @@ Release 1.1 review
      - Bench runs ``settings_reset`` (after ``core_reset``) and ``coarse_delay`` (after
        ``adapt_control``) catch 99 and 3; 11 is argued equivalent with the far-echo window's
        earlier survivors.
-     - the mutant check of the top at fbee3bd (29 of 30, 17 of 20)
+     - the mutant checks at b119444 (both tops 29 of 30 and 17 of 20) and of R34
    * - J5
      - The routed-layout setup repair ran only where the router's hook defined it, so a run
        without the hook reached sign-off with less slack and no line saying why.
      - low
      - Each level states that it expects the repair. The routing stage prints whether the
        repair ran and stops before global routing when it is expected and missing.
-     - the routing stage of every level in R31; a routing session without the hook, from
+     - the routing stage of every level in R34; a routing session without the hook, from
        R30's far-echo database, stopped with ``route: the routed-layout setup repair is
        expected``
    * - J6
@@ -357,4 +357,4 @@ Release 1.1 review
      - low
      - The run record of 1.2 names each level's worst setup and hold path and the flat
        timing's, with the partitions that they cross and what dominates them.
-     - the run record of R31
+     - the run record of R34

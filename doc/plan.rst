@@ -842,9 +842,9 @@ registers. A 1% fabric gives the slice 24 groups, which hold 48 spare flops and 
      - 51 ps (28 ps)
      -
 
-The figures are from the placements of release 1.2's release run, R33. The top's ten groups hold 1.7% of its
-cells, more than the plan's 1%, because the quarter rule keeps every grid cell that the top's
-logic area touches. Its channels keep no group, so a change at the far end of a channel pays
+The figures are from the placements of release 1.2's release run, R34. The top's ten groups
+hold 1.7% of its cells, more than the plan's 1%, because the quarter rule keeps every grid cell
+that the top's logic area touches. Its channels keep no group, so a change at the far end of a channel pays
 for a long leg (about 310 ps from ``BUFx2`` at 245 um, so a repeater would be needed), and
 the top's pitch and rule stay open for a later release.
 
@@ -858,7 +858,7 @@ the slice to a farthest distance of 36 um and the far-echo partition to 42 um.
 ``scripts/spare_plan.py`` shows which groups of the base slice would serve the late change if
 it were made in metal alone. It gives each cell that the late change adds the nearest free
 spare of its class (flop, buffer, logic gate), measured from where the revised layout
-placed it. On R33's layouts the late change adds 48 cells (6 flops, 15 buffers and 27 logic
+placed it. On R34's layouts the late change adds 48 cells (6 flops, 15 buffers and 27 logic
 gates), and eleven of the 24 groups serve them:
 
 .. list-table::

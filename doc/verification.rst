@@ -447,7 +447,8 @@ slices, 94 (symbol_history.sv line 92, argued above) survived at cfb7c9a. At b11
 it aside by its rule, without proof, and drew another control mutant in its place, so the
 slices' control count rose from 18 to 19 of 20. In each slice, 99 (``command_valid`` stuck at 1
 in ``read_hit``) was proved equivalent and replaced. The tops' draws set 20 and 23 aside by rule
-as in R29, and the far-echo partition's set 7 aside and proved 3 and 15 equivalent.
+as in R29, and the far-echo partition's set 7 aside and proved 3 and 15 equivalent. The mutant
+checks of the release run R34 (1acd518) gave the same counts and survivors at all five levels.
 
 These checks were also run at b119444, each into its own output folder:
 

@@ -394,3 +394,27 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 6,286 / 4,896 / 2,483; eco 6,292
      - :doc:`r30-release-1-2-trials`
+   * - R33
+     - both revisions, every level
+     - faf4501
+     - release run of 1.2: PASS at every level of both revisions and every own check; make
+       handoff failed on the spare flops' clock pins in the constraint reading check
+     - +12.0 / +29.9 / +30.2; eco +12.0 / +30.2
+     - 0
+     - +12.7 / +11.5 / +13.6; eco +12.7 / +13.6
+     - none
+     - 0
+     - 6,286 / 4,896 / 2,483; eco 6,292
+     - :doc:`r33-release-1-2`
+   * - R34
+     - both revisions, every level
+     - 1acd518
+     - release run of 1.2, make signoff with release bars, PASS at every level of both
+       revisions, every own check and both hand-off manifests; release 1.2
+     - +12.0 / +29.9 / +30.2; eco +12.0 / +30.2
+     - 0
+     - +12.7 / +11.5 / +13.6; eco +12.7 / +13.6
+     - none
+     - 0
+     - 6,286 / 4,896 / 2,483; eco 6,292
+     - :doc:`r33-release-1-2`

@@ -18,26 +18,32 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
-Release 1.1 (commit daea28b, release run R29) is the signed-off release, and the figures in the
-table below are its own. Main holds the work toward release 1.2, which is not signed off at any
-level. Its first two release runs, R30 and R31, stopped at the slice's global routing
-([runs/r30-release-1-2-trials.rst](runs/r30-release-1-2-trials.rst)), so `make signoff` at the
-head of main stops there too. Release 1.2 adds, so far:
+Release 1.2 (commit 1acd518, release run R34) is the signed-off release. Both revisions give
+SIGNOFF PASS with the release bars at every level, every own check passed in the same run, and
+`make handoff` passed in its checkout ([runs/r33-release-1-2.rst](runs/r33-release-1-2.rst)).
+The function, the clock, the targets and 1.1's logic power goals are unchanged. Release 1.2
+adds:
 
 - spare cells at every level, in groups of 19 cells on a grid (*Spare cells* in the plan, and
   *Change provisions* in the integration guide), checked at every placement;
 - every clock gate's test enable on `scan_en`, so scan capture loads exactly what a functional
   edge loads, with `make capture-check` and a planted fault that the far-echo partition's
   sign-off sees fail;
+- an assertion in the slice's RTL that no stale sum behind the adder trees' clock gate reaches
+  a port, with a planted fault that the slice's sign-off sees fail, and two bench runs
+  (`settings_reset`, `coarse_delay`) that catch the top's mutants 99 and 3;
 - a routing stage that prints whether the routed-layout setup repair ran, and stops when it is
-  expected and the router lacks it.
+  expected and the router lacks it;
+- a slice floorplan whose macro row keeps no rows in the gaps between macro pairs, where 1.2's
+  first placements overfilled a 5 um mouth and global routing failed (R30 and R31; R32 routed
+  with the fix, [runs/r30-release-1-2-trials.rst](runs/r30-release-1-2-trials.rst));
+- a run record that names every level's worst setup and hold path.
 
-| Spare fabric (1.2) | Slice | Far echo | Top |
+| Spare fabric (1.2, R34) | Slice | Far echo | Top |
 |---|---|---|---|
 | Groups, grid pitch | 24, 26 um | 20, 26 um | 10, 52 um |
-| Spare cells, share of synthesized cells | 456, 1.1% | 380, 1.2% | 190, 1.7% |
-| Farthest free row point from a group | 35.5 um | 40.7 um | 245.4 um |
-| From | placement of R31 | placement of R31 | CI run of eb8307c |
+| Spare cells and ties, share of synthesized cells | 456 and 24, 1.1% | 380 and 20, 1.2% | 190 and 10, 1.7% |
+| Farthest free row point from a group | 35.3 um | 40.7 um | 245.4 um |
 
 Release 1.1 (commit daea28b, release run R29) takes a tenth off the logic power (power less the
 memories') of every level at the same clock, function and targets, and mends three faults of
@@ -55,26 +61,29 @@ to power after setup repair. The outlines shrank with the netlists: each partiti
 utilization, and the top follows. Release 1.0 (commit 6671ccc, run R22) stays buildable from its
 commit.
 
-Figures of 1.1 below are from R29 (commit daea28b); those of 1.0 are from R22 (commit 6671ccc).
-`far_echo` is the same partition in both revisions.
+Figures of 1.2 below are from R34 (commit 1acd518), those of 1.1 from R29 (commit daea28b)
+and those of 1.0 from R22 (commit 6671ccc). `far_echo` is the same partition in both revisions
+of each release.
 
-| Figure | Specification | 1.0 | 1.1 |
-|---|---|---|---|
-| Logic power (power less the memories') | at most 19.36, 15.00, 5.20 mW (1.1's goals) | slice 21.52, far echo 16.66, top 5.78 mW | slice 18.92, far echo 14.88, top 3.39 mW; late-change slice 18.97, top 3.39 mW |
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +69.0 ps; flat +20.1 ps | slice +19.8 ps, far echo +11.1 ps, top +15.6 ps; flat +6.4 ps |
-| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +26.0 ps; flat +17.9 ps | slice +13.4 ps, far echo +8.5 ps, top +11.5 ps; flat +9.6 ps |
-| Symbol in to DAC code out | at most 6 cycles | 5 | 5 (bench workload) |
-| Throughput | 1 sample per pair per cycle | 1.0 | 1.0 (bench workload) |
-| Cell area (sign-off placement) | | slice 6,524, far echo 5,107, top 2,631 um2 | slice 6,202, far echo 4,800, top 2,420 um2 |
-| Synthesized cells | about 117,000 placed in all | slice 42,827, far echo 33,435, top 11,522 | slice 41,914, far echo 32,955, top 11,234 |
-| SLVT share of the placed cells | at most 35% | slice 18.7%, far echo 28.1%, top 8.6% | slice 5.6%, far echo 13.0%, top 0.1% |
-| Utilization (cells over core less macros, final layout) | slice 52%, far echo 53%, each within 2 points | 52.1%, 52.7% | 51.4%, 52.4% |
-| Outline (die) | ceilings from 1.0's placed trial | slice 15,376, far echo 13,641, top 112,021 um2 | slice 14,909 (156.87 x 95.04 um), far echo 13,099 (167.29 x 78.30 um), top 109,792 um2 (524.02 x 209.52 um) |
-| Top channels | at most 12 um | 11.88 um between partitions, 8.64 between rows, 7.18 above the keep-out | 11.61 um between partitions, 6.48 between rows, 8.34 above the keep-out |
-| Static IR drop (estimate, typical memory power) | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.84% | slice 0.61%, far echo 0.60%, top 0.98% (late change 0.99%); top and slice 1.59% |
-| Clock slew at the registers, typical | at most 60 ps | | slice 39.7, far echo 42.0, top 35.2 ps |
-| DRC, LVS | clean | clean at every level | clean at every level (DRC on the drawn sample of windows) |
-| Late change | at most 200 cells added or moved; clock tree, macros, pins and grid frozen | 34 cells added, none moved | 50 cells added, none moved; frozen table and grid check pass |
+| Figure | Specification | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|---|
+| Logic power (power less the memories') | at most 19.36, 15.00, 5.20 mW (1.1's goals) | slice 21.52, far echo 16.66, top 5.78 mW | slice 18.92, far echo 14.88, top 3.39 mW; late-change slice 18.97, top 3.39 mW | slice 18.87, far echo 14.73, top 3.50 mW; late-change slice 18.90, top 3.50 mW |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | 0.937 ns | slice +15.3 ps, far echo +31.9 ps, top +69.0 ps; flat +20.1 ps | slice +19.8 ps, far echo +11.1 ps, top +15.6 ps; flat +6.4 ps | slice +12.0 ps, far echo +29.9 ps, top +30.2 ps; flat +5.4 ps |
+| Hold at FF, 8 ps uncertainty | met | slice +20.5 ps, far echo +18.1 ps, top +26.0 ps; flat +17.9 ps | slice +13.4 ps, far echo +8.5 ps, top +11.5 ps; flat +9.6 ps | slice +12.7 ps, far echo +11.5 ps, top +13.6 ps; flat +11.4 ps |
+| Symbol in to DAC code out | at most 6 cycles | 5 | 5 (bench workload) | 5 (bench workload) |
+| Throughput | 1 sample per pair per cycle | 1.0 | 1.0 (bench workload) | 1.0 (bench workload) |
+| Cell area (sign-off placement) | | slice 6,524, far echo 5,107, top 2,631 um2 | slice 6,202, far echo 4,800, top 2,420 um2 | slice 6,286, far echo 4,896, top 2,483 um2 (spares included) |
+| Synthesized cells | about 117,000 placed in all | slice 42,827, far echo 33,435, top 11,522 | slice 41,914, far echo 32,955, top 11,234 | slice 41,914, far echo 32,955, top 11,228 |
+| Placed cells with spares (without spares and their ties) | | not recorded | not recorded | slice 49,608 (49,128), far echo 38,708 (38,308), top 18,753 (18,553) |
+| Spare cells (ties) | | none | none | slice 456 (24), far echo 380 (20), top 190 (10) |
+| SLVT share of the placed cells | at most 35% | slice 18.7%, far echo 28.1%, top 8.6% | slice 5.6%, far echo 13.0%, top 0.1% | slice 5.0%, far echo 14.6%, top 0.1% |
+| Utilization (cells over core less macros, final layout) | slice 52%, far echo 53%, each within 2 points | 52.1%, 52.7% | 51.4%, 52.4% | 51.8%, 53.5% |
+| Outline (die) | ceilings from 1.0's placed trial | slice 15,376, far echo 13,641, top 112,021 um2 | slice 14,909 (156.87 x 95.04 um), far echo 13,099 (167.29 x 78.30 um), top 109,792 um2 (524.02 x 209.52 um) | as 1.1 |
+| Top channels | at most 12 um | 11.88 um between partitions, 8.64 between rows, 7.18 above the keep-out | 11.61 um between partitions, 6.48 between rows, 8.34 above the keep-out | as 1.1 |
+| Static IR drop (estimate, typical memory power) | 1% a partition, 2% the top, 3% in all | slice 0.94%, far echo 0.60%, top 0.84% | slice 0.61%, far echo 0.60%, top 0.98% (late change 0.99%); top and slice 1.59% | slice 0.65%, far echo 0.66%, top 1.00% (late change 1.01%); top and far echo 1.67% |
+| Clock slew at the registers, typical | at most 60 ps | | slice 39.7, far echo 42.0, top 35.2 ps | slice 33.9, far echo 37.8, top 36.3 ps |
+| DRC, LVS | clean | clean at every level | clean at every level (DRC on the drawn sample of windows) | clean at every level (DRC on the drawn sample of windows) |
+| Late change | at most 200 cells added or moved; clock tree, macros, pins and grid frozen | 34 cells added, none moved | 50 cells added, none moved; frozen table and grid check pass | 48 cells added, none moved; frozen table and grid check pass |
 
 The static drop of the top counts each 64x64 memory at 1.5 mW and each 256x32 memory at 0.8 mW,
 as the requirements assume; the partitions' own analyses count those figures on top of the
@@ -96,6 +105,7 @@ The repository carries no tags. Each release is the commit below, with the run t
 | Late-change revision signed off | fd729b9 | R20, the same run (earlier whole runs R16 and R19) |
 | 1.0 | 6671ccc | R22, one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, own checks included, and `make handoff` in the same checkout ([runs/r22-release.rst](runs/r22-release.rst)) |
 | 1.1 | daea28b | R29, one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, own checks included, and `make handoff` in the same checkout; an earlier release run of the design, R28 (5923058), was stopped after the late change's final equivalence ran out of its budget, and R26 (702aa94) failed on the top's grid and the late change's script ([runs/r28-release-1-1.rst](runs/r28-release-1-1.rst), [runs/r26-release-1-1.rst](runs/r26-release-1-1.rst)) |
+| 1.2 | 1acd518 | R34, one clean `make signoff SIGNOFF_FLAGS=--release` of both revisions, own checks included, and `make handoff` in the same checkout; R33 (faf4501) passed the same sign-off, and its hand-off failed on the spare flops' clock pins in the constraint reading check ([runs/r33-release-1-2.rst](runs/r33-release-1-2.rst)); R30 and R31 stopped at the slice's global routing ([runs/r30-release-1-2-trials.rst](runs/r30-release-1-2-trials.rst)) |
 
 ### Memory models
 
@@ -124,31 +134,18 @@ they rest on the typical view's hold times, which no derate covers.
 
 ### Open
 
-- The far-echo partition meets its logic power goal by 0.12 mW (14.88 against 15.00 mW).
-- Release 1.2 is not signed off. The slice's global routing fails at its RTL (GRT-0116, 137%
-  of the tracks wanted near (96.9, 31.9) um, in the 5 um gap between the fifth and sixth
-  macros). The spares are not the cause: release 1.2's RTL without them fails at the same
-  place, and release 1.1's routes. The macro row's floorplan or the placement beside its gaps
-  needs a fix, then one release run of both revisions, the record file, and a run record that
-  names every level's worst paths.
-- In release 1.1's layouts the clock gates take `test_mode` as test enable, so in scan capture
-  every gated register loads in every cycle. Release 1.2's RTL mends that, but no layout of it
-  is signed off yet.
+- The slices' setup margin fell from +19.8 ps (1.1) to +12.0 ps. Its worst path, in the
+  truncation filter, has 22 cells and a launch clock 61 ps later than its capture clock (the
+  run record names every level's worst paths). Flat timing leaves +5.4 ps on the same path.
+- The far-echo partition meets its logic power goal by 0.27 mW (14.73 against 15.00 mW).
 - The slice's gate on the filters' adder trees, which opens with the slice's `ready`, lets
-  those registers go stale while the slice is not ready: the ports are the same in every cycle
-  by the argument in the slice's RTL and by the bench, but no formal check against release
-  1.0's RTL finished. Release 1.2 adds a bench assertion that no stale sum is selected, which
-  holds in every bench run and fails on a planted fault.
-- Mutants that survive on the new gates, from the RTL checks of each level before the layouts:
-  the top's 99 (`!core_rst_n` stuck at 1 in the settings gate's enable) changes what
-  `core_settings` holds a few cycles before a transfer, and no bench run sees it yet. The
-  top's 102 and the slice's 94 only keep a gate open. The bars pass at every level (R29: tops 28 of 30 and 16 of 20, slices 28 of 30
-  and 18 of 20, far echo 29 of 30 and 15 of 20). R29's top draw has two further survivors that
-  the checks before the layouts did not draw, the top's 3 (a slice's `fine_symbol` bit inverted
-  in the regressor hold logic) and 11 (the far-echo window's `read_request` stuck at 1), listed
-  in [doc/verification.rst](doc/verification.rst). Release 1.2's bench catches 99 and 3 with
-  the runs `settings_reset` and `coarse_delay`, and 11 is argued equivalent; the top's mutant
-  check at fbee3bd gives 29 of 30 and 17 of 20.
+  those registers go stale while the slice is not ready. The assertion that no stale sum is
+  selected holds in every bench run and fails on a planted fault, but it is a simulation check:
+  no formal check against release 1.0's RTL finished.
+- Mutants, at b119444 (see [doc/verification.rst](doc/verification.rst)): both tops 29 of 30
+  and 17 of 20 (survivors 11, 97, 98, 102), the slices 28 of 30 and 19 of 20, the far-echo
+  partition 29 of 30 and 15 of 20; every survivor has a written argument of equivalence, and no
+  run proves one.
 - The top's spares hold 1.7% of its cells, above the plan's 1%, and leave its channels 245 um
   from a group at most. The far-echo partition's macro row leaves its middle 40.7 um from a
   group, beyond the plan's 36 um.
@@ -165,8 +162,8 @@ they rest on the typical view's hold times, which no derate covers.
   (*Operating limits*): the coarse replica's dither floor while it adapts, and the lags between
   the fine taps and the coarse span at long loop delays.
 - The DRC of each level runs on a sample of its windows; the command does not report how many
-  distinct windows its draws covered together, and the rest stay unchecked. Release 1.1's
-  layouts had one draw each, in R29.
+  distinct windows its draws covered together, and the rest stay unchecked. Release 1.2's
+  layouts had one draw each, in R34.
 - A Liberty view cannot hold the constraints' `-through` and `-to` exceptions, so the top's
   functional views (`make handoff`) keep the clock-to-output arc of `scan_out`, whose setup the
   functional constraints release, and the chip's functional constraints must release it too
@@ -188,11 +185,11 @@ here.
                                              # every level, then the project's own checks
     make handoff                             # GDS, LEF, Liberty, netlist, SPEF and SDC of every
                                              # level of both revisions, with a checked manifest
-    make bench                               # the twelve testbench runs
+    make bench                               # the fourteen testbench runs
 
 Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
-inputs changes. `make signoff` takes about two hours on 15 cores (118 minutes in R29; 183 in R22, whose own
-checks ran after the tops' sign-off rather than beside it). `SIGNOFF_FLAGS=--release` applies the release bars.
+inputs changes. `make signoff` takes about an hour on 15 cores from an empty build folder (63
+minutes in R33, 118 in R29). `SIGNOFF_FLAGS=--release` applies the release bars.
 
 ## Test
 
