@@ -36,6 +36,7 @@ module echo_canceller (
   logic ring_reset_n;
   logic partition_reset_n;
   logic core_reset_ring_n;
+  logic ring_reset_core_n;
   logic core_running_ring;
   logic core_in_reset_ring;
   logic [2:0] start_count;
@@ -144,6 +145,13 @@ module echo_canceller (
     .clk         (ring_clk),
     .async_rst_n (ring_rst_n),
     .sync_rst_n  (ring_reset_n)
+  );
+
+  // Ring reset as seen by the core domain, for the status handshake's toggle
+  reset_sync u_ring_reset_core_sync (
+    .clk         (core_clk),
+    .async_rst_n (ring_rst_n),
+    .sync_rst_n  (ring_reset_core_n)
   );
 
   // Core reset as seen by the ring domain; the asynchronous assertion catches even a short pulse
@@ -557,13 +565,14 @@ module echo_canceller (
   status_transfer #(
     .WIDTH (STATUS_WIDTH)
   ) u_status_transfer (
-    .core_clk    (core_clk),
-    .core_rst_n  (core_reset_n),
-    .scan_en     (scan_en),
-    .core_status (core_status),
-    .ring_clk    (ring_clk),
-    .ring_rst_n  (ring_reset_n),
-    .ring_status (ring_status)
+    .core_clk        (core_clk),
+    .core_rst_n      (core_reset_n),
+    .core_ring_rst_n (ring_reset_core_n),
+    .scan_en         (scan_en),
+    .core_status     (core_status),
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_reset_n),
+    .ring_status     (ring_status)
   );
 
   // Register ring

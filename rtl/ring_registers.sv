@@ -46,6 +46,11 @@ module ring_registers (
   logic             command_known;
   logic             command_refused;
   logic             command_accepted;
+  logic             command_queued;
+  logic [2:0]       queued_command;
+  logic [2:0]       taken_recently;
+  logic [2:0]       taken_command;
+  logic             retry_pending;
   logic             meter_load;
   logic             setting_address;
   logic [4:0]       loaded_loop_delay;
@@ -237,17 +242,44 @@ module ring_registers (
   // Command queue of one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      command_pending <= 1'b0;
-      command <= 3'd0;
+      command_queued <= 1'b0;
+      queued_command <= 3'd0;
     end else begin
       if (command_accepted && command_code != 4'd2) begin
-        command_pending <= 1'b1;
-        command <= {command_code == 4'd4, command_code == 4'd3, command_code == 4'd1};
-      end else if (command_taken) begin
-        command_pending <= 1'b0;
+        command_queued <= 1'b1;
+        queued_command <= {command_code == 4'd4, command_code == 4'd3, command_code == 4'd1};
+      end else if (command_taken && !retry_pending) begin
+        command_queued <= 1'b0;
       end
     end
   end
+
+  // The node sees a core reset two or three ring cycles after it begins, so a command taken in the
+  // three ring cycles before may have been cleared by that reset while the last STATUS read ahead
+  // of it still showed the command pending. Run such a command again after the reset, ahead of any
+  // command queued since.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken_recently <= 3'd0;
+      retry_pending <= 1'b0;
+    end else begin
+      taken_recently <= {taken_recently[1:0], command_taken};
+      if (core_in_reset && |taken_recently) begin
+        retry_pending <= 1'b1;
+      end else if (command_taken) begin
+        retry_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (command_taken && !retry_pending) begin
+      taken_command <= queued_command;
+    end
+  end
+
+  assign command_pending = command_queued || retry_pending;
+  assign command = retry_pending ? taken_command : queued_command;
 
   assign settings = {coef_data, coef_select, meter_exponent, meter_pair, far_offset, dac_gain,
                      loop_delay, step_far, step, adapt_enable};

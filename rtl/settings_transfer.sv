@@ -95,9 +95,13 @@ module settings_transfer #(
     end
   end
 
-  // Hold the set until the next send
+  // Hold the set until the next send. A ring reset that returns the request to 0 is a toggle when
+  // the request was 1, and the core takes that toggle as a set: hold the defaults from the reset
+  // on, with no command and no gain load, so that what the core takes then is what it would get next.
   always_ff @(posedge ring_clk) begin
-    if (send) begin
+    if (!ring_rst_n) begin
+      held <= {7'd0, DEFAULTS};
+    end else if (send) begin
       held <= {gain_load_pending, ring_command_pending ? ring_command : 3'd0, ring_settings};
     end
   end

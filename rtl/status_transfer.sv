@@ -6,6 +6,7 @@ module status_transfer #(
   // Core side
   input  logic             core_clk,
   input  logic             core_rst_n,
+  input  logic             core_ring_rst_n,
   input  logic             scan_en,
   input  logic [WIDTH-1:0] core_status,
 
@@ -36,11 +37,14 @@ module status_transfer #(
     .data_out (acknowledge_core)
   );
 
-  // Take a new snapshot as soon as the last one is acknowledged
-  assign send = request == acknowledge_core;
+  // Take a new snapshot as soon as the last one is acknowledged, with neither side in reset
+  assign send = core_rst_n && core_ring_rst_n && request == acknowledge_core;
 
+  // Restart the toggle at a ring reset, which also clears the acknowledgement. A core reset keeps
+  // it, as it keeps the snapshot, because a toggle still on its way to the ring side must meet a
+  // held bus that stays still until the ring side answers it.
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
+    if (!core_ring_rst_n) begin
       request <= 1'b0;
     end else if (send) begin
       request <= !request;
@@ -50,7 +54,7 @@ module status_transfer #(
   // Keep the last snapshot through a core reset, with the clock gated between snapshots
   clock_gate u_held_gate (
     .clk         (core_clk),
-    .enable      (core_rst_n && send),
+    .enable      (send),
     .test_enable (scan_en),
     .gated_clk   (held_clock)
   );
