@@ -7,12 +7,13 @@ CHECK_YOSYS ?= yosys
 CHECK_STA ?= sta
 CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 
-.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck capture-check flat-timing flat-timing-eco check-targets check-targets-eco \
-  grid-frozen-eco power-sources
+.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck capture-check handshake-check \
+  flat-timing flat-timing-eco check-targets check-targets-eco grid-frozen-eco power-sources
 
 # Run every check, so that one failure does not hide the others, and fail at the end. The
 # checks of the layouts read no sign-off run; the targets checks read the sign-off runs.
-OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck capture-check flat-timing flat-timing-eco grid-frozen-eco power-sources
+OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck capture-check handshake-check flat-timing flat-timing-eco \
+  grid-frozen-eco power-sources
 OWN_CHECKS_SIGNOFF := check-targets check-targets-eco
 own-checks own-checks-layout own-checks-signoff:
 	@status=0; \
@@ -62,6 +63,29 @@ capture-check:
 	if grep -q 'capture-check: FAIL' $(CHECKS_DIR)/capture/capture.log \
 	  || ! grep -q '^capture-check: PASS' $(CHECKS_DIR)/capture/capture.log; then \
 	  echo "capture-check: FAIL, the run did not end in its PASS line"; exit 1; fi
+
+# Capture timing of the top's two clock-domain handshakes around reset pulses, in Verilator.
+# The bench's own watchdog stops a run that loses simulated time, the time limit one that hangs.
+HANDSHAKE_DIR = $(CHECKS_DIR)/handshake
+HANDSHAKE_SECONDS ?= 300
+$(HANDSHAKE_DIR)/obj_dir/handshake_tb: $(BENCH_RTL) tests/handshake_tb.sv
+	@mkdir -p $(HANDSHAKE_DIR)
+	@echo "handshake-check: building tests/handshake_tb.sv"
+	@$(CHECK_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) -MAKEFLAGS OPT_FAST=-O3 \
+	  --top-module handshake_tb --Mdir $(HANDSHAKE_DIR)/obj_dir -o handshake_tb $(BENCH_RTL) tests/handshake_tb.sv \
+	  > $(HANDSHAKE_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(HANDSHAKE_DIR)/build.log; echo "handshake-check: FAIL, the bench did not build"; exit 1; }
+
+handshake-check: $(HANDSHAKE_DIR)/obj_dir/handshake_tb
+	@rm -f $(HANDSHAKE_DIR)/status
+	@{ timeout $(HANDSHAKE_SECONDS) $(HANDSHAKE_DIR)/obj_dir/handshake_tb $(HANDSHAKE_ARGS) 2>&1; \
+	  echo $$? > $(HANDSHAKE_DIR)/status; } | tee $(HANDSHAKE_DIR)/handshake.log
+	@status=$$(cat $(HANDSHAKE_DIR)/status 2>/dev/null || echo missing); \
+	if [ "$$status" = 124 ]; then echo "handshake-check: FAIL, stopped after $(HANDSHAKE_SECONDS) s"; exit 1; fi; \
+	if [ "$$status" != 0 ]; then echo "handshake-check: FAIL, the simulator exited with status $$status"; exit 1; fi; \
+	if grep -q 'handshake-check: FAIL' $(HANDSHAKE_DIR)/handshake.log \
+	  || ! grep -qx 'handshake-check: PASS' $(HANDSHAKE_DIR)/handshake.log; then \
+	  echo "handshake-check: FAIL, the run did not end in its PASS line"; exit 1; fi
 
 # Flat timing of the top over the partitions' netlists and parasitics, one session a corner and mode
 flat-timing:
