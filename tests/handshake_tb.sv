@@ -11,6 +11,7 @@ module handshake_tb;
   localparam int HANDSHAKES = 2;
   localparam int SWEEPS = 4;
   localparam int WORST = 5;
+  localparam int DEFAULTS_CYCLES = 4;  // ring cycles from a ring reset's end to the defaults in the core
   localparam int SHOWN = 10;
   localparam int ROUND_CYCLES = 12;
   localparam int STATUS = 0;
@@ -62,6 +63,19 @@ module handshake_tb;
     force dut.u_status_transfer.core_status = {core_count[24:0], {3{core_count}}};
     force dut.u_settings_transfer.ring_settings = {ring_count[10:0], {5{ring_count}}};
     force dut.u_settings_transfer.ring_settings_written = 1'b1;
+  end
+
+  // Send every set of the ring sweep with a coefficient read of slice A, macro 0, so that a set in
+  // flight at the reset also holds back its acknowledgement while the command runs
+  initial begin
+    wait (sweep == RING_SWEEP);
+    force dut.u_settings_transfer.ring_settings = {ring_count[10:0], {5{ring_count}}} & ~(171'hFFF << 147);
+    force dut.u_settings_transfer.ring_command_pending = 1'b1;
+    force dut.u_settings_transfer.ring_command = 3'b100;
+    wait (sweep != RING_SWEEP);
+    force dut.u_settings_transfer.ring_settings = {ring_count[10:0], {5{ring_count}}};
+    release dut.u_settings_transfer.ring_command_pending;
+    release dut.u_settings_transfer.ring_command;
   end
 
   // Time the last change of each held bus
@@ -167,13 +181,48 @@ module handshake_tb;
     end
   end
 
-  // Take the settings on a core edge with a new toggle, the core side out of reset
+  // Time a ring reset's end, the second ring edge that samples ring_rst_n high
+  realtime ring_reset_end = 0.0;
+  bit      defaults_waiting = 0;
+  realtime defaults_worst = 0.0;
+  int      defaults_worst_width = 0;
+  int      defaults_worst_phase = 0;
+  int      defaults_count = 0;
+  int      ring_high_edges = 0;
+
+  always @(negedge ring_rst_n) ring_high_edges = 0;
+
+  always @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ring_high_edges = 0;
+    end else if (ring_high_edges < 2) begin
+      ring_high_edges++;
+      if (ring_high_edges == 2 && sweep == RING_SWEEP) begin
+        ring_reset_end = $realtime;
+        defaults_waiting = 1;
+      end
+    end
+  end
+
+  // Take the settings on a core edge with a new toggle, the core side out of reset. In the ring
+  // sweep, time the first set sent after the reset's end, which carries the defaults or follows them.
   always @(posedge core_clk) begin
     realtime now;
+    realtime changed;
     if (dut.u_settings_transfer.take && dut.u_settings_transfer.core_rst_n) begin
       now = $realtime;
       #(SAMPLE_DELAY);
-      record(SETTINGS, now - (settings_change <= now ? settings_change : settings_change_before));
+      changed = settings_change <= now ? settings_change : settings_change_before;
+      record(SETTINGS, now - changed);
+      if (defaults_waiting && changed > ring_reset_end) begin
+        defaults_waiting = 0;
+        defaults_count++;
+        if (now - ring_reset_end > defaults_worst) begin
+          defaults_worst = now - ring_reset_end;
+          defaults_worst_width = ring_width;
+          defaults_worst_phase = phase;
+        end
+      end
     end
   end
 
@@ -316,6 +365,14 @@ module handshake_tb;
     run_sweep(BOTH_SWEEP, "both resets");
 
     failures = summarize();
+    $display("handshake-check: settings, ring_rst_n: %0d first sets after the reset's end, the latest %0.0f ps after it (%s), bound %0d ring cycles",
+             defaults_count, defaults_worst * 1000.0, pulse_name(RING_SWEEP, 0, defaults_worst_width, defaults_worst_phase),
+             DEFAULTS_CYCLES);
+    if (defaults_count == 0) begin
+      failures = {failures, ", no set after a ring reset's end"};
+    end else if (defaults_worst > DEFAULTS_CYCLES * RING_PERIOD) begin
+      failures = {failures, $sformatf(", a set reached the core %0.0f ps after a ring reset's end", defaults_worst * 1000.0)};
+    end
     if (failures == "") begin
       $display("handshake-check: PASS");
     end else begin
