@@ -319,8 +319,8 @@ the ring domain, so both clocks must run while a reset is released. Bring a port
 order, which the project's testbench uses:
 
 1. Hold both resets low with both clocks running.
-2. Release ``ring_rst_n``. The ring node answers from the next ring cycle on, and
-   ``STATUS`` [0] reads 1 while the core is in reset.
+2. Release ``ring_rst_n``. The ring node answers once the ring reset has ended (*Interface*,
+   *Resets*), and ``STATUS`` [0] reads 1 while the core is in reset.
 3. Write the settings over the ring. They are held in the ring domain while the core is in
    reset.
 4. Release ``core_rst_n`` (the testbench does so 100 ring cycles after the ring reset). The

@@ -463,15 +463,18 @@ Resets
        loop delay, gain and enables in the ring registers apply at once. Any gain term that was
        tracking restarts from ``DAC_GAIN``.
    * - ``ring_rst_n`` alone
-     - Every ring register returns to its reset value, ``ring_out_valid`` is low while it is
-       asserted, and the defaults are then sent to the core, which applies them (adaptation
-       off). Core data flow goes on; coefficients are kept.
+     - Every ring register returns to its reset value, ``ring_out_valid`` is low until the
+       reset ends, and the defaults are then sent to the core, which applies them (adaptation
+       off). Core data flow goes on. The slices' coefficients
+       are kept. The far-echo window of each pair whose offset is not 16 moves, which clears
+       that pair's coefficients.
    * - Both
      - Both of the above.
 
 A port takes nothing while the logic behind it is in reset: ring words that arrive during a
-ring reset are dropped, and core inputs during a core reset are dropped. An access in the
-first ring cycle after a ring reset ends is answered normally.
+ring reset are dropped, and core inputs during a core reset are dropped. A ring reset ends at
+the second ring edge that samples ``ring_rst_n`` high, and words at those two edges are
+dropped. An access in the first ring cycle after a ring reset ends is answered normally.
 
 Gain load
 ---------

@@ -484,10 +484,13 @@ them when you set the block up.
 
 - A coarse tap's LSB is half an ADC LSB for each symbol level at g = 8, and dithered updates keep
   every coarse tap moving by one or two units while coarse adaptation is on. Over 24 taps this
-  leaves a residual of about 1,100 LSB\ :sup:`2`. Train the coarse replica, then clear bit 0 of
-  ``ADAPT_ENABLE``; the fine canceller and the truncation filter then reach about 100
-  LSB\ :sup:`2` on the test channels. Coarse step shifts below about 13 are unstable at g = 8, so
-  the reset value of ``STEP`` sets the coarse step to 14.
+  leaves a residual of about 1,100 LSB\ :sup:`2`. Clearing bit 0 of ``ADAPT_ENABLE`` once the
+  coarse replica has trained stops that motion but does not remove the error. The frozen coarse
+  taps keep their last one or two units of dither jitter, at own-pair lags Dl to Dl + 11 and
+  other-pair lags Dl to Dl + 3, and the fine canceller spans only part of those lags, where
+  its taps leak. The truncation filter sees only the DAC code's truncation error, so it takes
+  none of this. Coarse step shifts below about 13 are unstable at g = 8, so the reset value of
+  ``STEP`` sets the coarse step to 14.
 - The fine canceller covers own-pair lags 0 to 9 and the coarse replica lags Dl to Dl + 11. For
   L' above 12, Dl exceeds 10 and echo at the lags between them is left to neither.
 
