@@ -230,7 +230,11 @@ Registers
 
 Settings are held in the ring clock domain and sent to the core as one set (see *Settings
 transfer*). Status is sent from the core to the ring domain in the same way, and a read gives
-the last status that arrived. The reset values are those after a ring reset.
+the last status that arrived. The reset values are those after a ring reset. The status
+registers have none. After a ring reset ``STATUS`` [13:3] and the registers from 0x21 on read 0
+until the first status set arrives, which with the core running is one ring cycle after the
+reset ends. That set carries the status of about the time the ring reset began, and the next,
+a few ring cycles later, is current. ``COEF_READ`` [15] then takes the core's value.
 
 .. list-table::
    :header-rows: 1
@@ -288,8 +292,8 @@ the last status that arrived. The reset values are those after a ring reset.
      - ``COMMAND``
      - W
      - 0x0000
-     - [3:0] 1 start meter, 2 load meter result, 3 write coefficient, 4 read coefficient;
-       reads 0
+     - [3:0] 1 start meter, 2 load meter result, 3 write coefficient, 4 read coefficient.
+       Other codes are refused. Reads 0
    * - 0x12
      - ``COEF_SELECT``
      - RW
@@ -305,7 +309,8 @@ the last status that arrived. The reset values are those after a ring reset.
      - ``STATUS``
      - R
      -
-     - [0] core in reset, [1] settings transfer pending, [2] command pending,
+     - [0] core in reset, [1] a setting written (or a reset) not yet sent, or a set in flight
+       (one that carries only a command included), [2] command pending,
        [6:3] slices A to D ready, [7] far echo ready, [11:8] far-echo windows A to D valid,
        [12] meter busy, [13] meter result valid
    * - 0x21
@@ -385,14 +390,19 @@ Settings transfer
 -----------------
 
 All settings and the pending command travel to the core as one set, through a toggle handshake
-with the data held in the ring domain. A set is sent whenever a setting has changed or a command
-is pending and the previous set has been acknowledged. A ring write therefore reaches the core
+with the data held in the ring domain. A set is sent whenever a setting is written or a command
+is pending, once the previous set has been acknowledged. A ring write therefore reaches the core
 within about four ring cycles. Settings written in one ring cycle arrive together, and a
 command arrives with the settings written before it.
 
 - A setting takes effect in the core at the edge after the set arrives.
 - A change of ``ADAPT_ENABLE`` or a step takes effect for the coefficient words read from
   that edge on. Words already being updated finish with the old setting.
+- A change of ``LOOP_DELAY`` takes effect one sample after an enable or step sent in the same
+  set. In the plan's terms (*Timing convention*, *Delayed LMS*), every use of L' for sample n
+  takes the value that the slice captured at edge n - 2, one edge before the read of that
+  sample's words. The uses are the coarse error's sample, Dc, the truncation taps of the
+  estimate and of the update, and the leak span.
 - A change of ``FAR_OFFSET`` moves that pair's window at once (see *Window move*).
 
 Ordering where requests meet
@@ -430,12 +440,19 @@ Ordering where requests meet
        command is taken.
    * - ``DAC_GAIN`` write (gain load) while the gain term is tracking
      - The loaded value replaces the gain term; tracking continues from it.
+   * - Gain load and coefficient write to tap 0 of a truncation word in one settings set
+     - Both replace that tap, and the write is applied last. The written value wins for its
+       word. The other three words take the load.
    * - Window move while the window refill or the history write is in flight
      - The move wins: the pair's coefficients are cleared, its estimate is 0 and its updates
        are held until the window holds only symbols written since the move. The history
        keeps being written.
    * - Meter started while it is busy
-     - Restarts it: the accumulators are cleared and a new window begins.
+     - Restarts it. The old window's probes stop, the accumulators are cleared and a new
+       window begins, whose correlation counts only its own probes. A restart on another pair
+       lifts the old pair's limit at once.
+   * - ``METER_CONTROL`` write while the meter runs
+     - Applies from the next start, since the meter takes the pair and k at each start.
    * - Probe at a full-scale DAC code
      - While the meter's window is open, the selected slice limits its code to -63 to +62,
        so the code plus the probe always fits in 7 bits and is sent exactly.
@@ -454,18 +471,20 @@ Resets
    * - ``core_rst_n`` alone
      - Every core register that has a reset returns to it, the slices and the far-echo
        partition clear their coefficients, and the phase count, meter and counters restart.
-       ``dac_valid`` and ``rx_valid`` are low until the slices have taken 42 symbols. The ring
+       ``dac_valid`` and ``rx_valid`` fall at the first core edge after ``core_rst_n`` falls
+       and stay low until the slices have taken 42 symbols. The ring
        node keeps answering, ``STATUS`` [0] is 1, and status reads give the last status from
        before the reset. After a reset of four ring cycles or more, the first status set is
        taken in the core cycle in which the reset ends, before any partition is ready, so it
        reads 0 in ``STATUS`` [13:3]. The far-echo partition shows ready in the next set, a few
        ring cycles later. When the reset ends, all settings are sent to the core again, so the
-       loop delay, gain and enables in the ring registers apply at once. Any gain term that was
-       tracking restarts from ``DAC_GAIN``.
+       loop delay, gain and enables in the ring registers apply at once. The gain term is 0
+       until the first set after the reset loads it (see *Gain load*), so ``GAIN_TERM`` reads 0
+       in the status sets before that load.
    * - ``ring_rst_n`` alone
      - Every ring register returns to its reset value, ``ring_out_valid`` is low until the
        reset ends, and the defaults are then sent to the core, which applies them (adaptation
-       off). Core data flow goes on. The slices' coefficients
+       off). The defaults load no gain term. Core data flow goes on. The slices' coefficients
        are kept. The far-echo window of each pair whose offset is not 16 moves, which clears
        that pair's coefficients.
    * - Both
@@ -492,5 +511,6 @@ its code to -63 to +62. Eight cycles later the meter adds a pseudo-random +1 or 
 ``dac_data`` in each of 2^k cycles, and correlates the pair's ADC samples with the probe over lags
 0 to 31. It then finds the lag of the largest magnitude, which becomes ``METER_LAG``, and the
 peak divided by 2^k, which becomes ``METER_GAIN`` with 6 fraction bits. The limit is lifted eight
-cycles after the last probe. The exact sequence and arithmetic are in the plan (*Loop-delay
-meter*).
+cycles after the last probe. A start clears ``STATUS`` [13] until its result is ready. A
+sample with ``adc_valid`` low counts as 0, so ``METER_GAIN`` is low by the share of missing
+samples. The exact sequence and arithmetic are in the plan (*Loop-delay meter*).

@@ -392,8 +392,8 @@ Output stage
 ``E(n) = fine(n) + trunc(n) + far(n)`` at n + 4, kept exact in 17 bits, where ``far(n)`` is the estimate that the slice
 captured at ``far_data`` at edge n + 2. ``R(n) = sat12(x(n) - E(n))`` at n + 5, where ``x(n)`` is
 the ADC sample that the top captured at edge n + 3. ``rx_valid`` is the slice's ready flag at
-sample n and the ADC valid of that sample. ``R`` is 0 while ``rx_valid`` is low. ``e(n) = R(n)``
-is the error of sample n and ``v(n)`` its valid.
+sample n and the ADC valid of that sample. ``R`` is 0 while ``rx_valid`` is low, except at the
+first edge of a slice reset. ``e(n) = R(n)`` is the error of sample n and ``v(n)`` its valid.
 
 Delayed LMS
 ~~~~~~~~~~~
@@ -443,7 +443,8 @@ Gain term
 After each truncation update, if ``cfg_gain_enable``, ``cfg_coarse_enable`` and
 ``cfg_truncation_enable`` are all 1, the gain term moves at the next edge to
 ``g = sat12(g + ((16 * u0 - g + dith(sg)) >> sg))``, where ``u0`` is the new tap 0 of that word and
-r is the dither of that edge. Tracking is held while coarse or truncation adaptation is off,
+r is the dither of that edge. The move takes the enables and step sampled at that truncation
+word's read. Tracking is held while coarse or truncation adaptation is off,
 so a loaded gain survives until the truncation filter can learn. A ``cfg_gain_load`` strobe
 sets ``g = cfg_gain`` at the next edge and marks all four truncation words: at the next write
 of each, tap 0 is replaced by ``sat8((cfg_gain + 8) >> 4)`` and the word is written even when
@@ -522,8 +523,9 @@ Window move
 
 A change of ``cfg_far_offset`` for a pair moves its window; a reset counts as a move. A move
 clears the pair's coefficient words 0 to 3, drops its words in flight, and holds its estimate at
-0 and its updates off until W + 19 symbols have been taken since the move, so that the window
-holds only symbols taken after it. The history keeps being written through a move.
+0 and its updates off for every window sample before the one at which the (W + 19)th symbol since
+the move is taken, so that the window holds only symbols taken after it. The history keeps being
+written through a move.
 
 Top
 ---
@@ -547,8 +549,9 @@ A start command sets ``cfg_probe`` of the selected slice. Eight cycles later the
 opens for ``N = 2^k`` cycles. In each cycle of the window a 15-bit LFSR ``b' = {b[13:0], b[14] ^ b[13]}``,
 seeded with 0x0001 at the start, gives ``p = +1`` if its bit 0 is 1 and -1 otherwise, and the top's
 DAC output register takes the slice's code plus p. At the middle of the window the LFSR is seeded
-again and the second half sends the first half's sequence negated. The probes then sum to zero,
-so a steady DAC code (a saturated replica, for one) adds nothing to any lag. Outside the window p is 0. The meter keeps the
+again and the second half sends the first half's sequence negated. The first probe of each half
+comes from the seed, so the window opens with p = +1 and its second half with p = -1. The probes
+then sum to zero, so a steady DAC code (a saturated replica, for one) adds nothing to any lag. Outside the window p is 0. The meter keeps the
 last 32 probes ``P[l]`` (the probe sent at the DAC edge l cycles before) and the selected pair's
 ADC register x, and at every edge from the window's first to 31 edges after its last adds
 ``P[l] * x`` to ``acc[l]`` (26 bits, l = 0 to 31). It then scans l from 0 to 31 for the largest
