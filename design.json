@@ -69,13 +69,13 @@
       "+test=workload",
       "+test=converge",
       "+test=core_reset +then=settings_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=reset_settings",
       "+test=cadence",
       "+test=fullscale",
       "+test=far_window",
       "+test=meter",
       "+test=adapt_control +then=coarse_delay",
-      "+test=registers",
+      "+test=registers +then=reset_command",
       "+test=coefficients",
       "+test=adc_gaps"
     ]

@@ -70,13 +70,13 @@
       "+test=workload +case=tests/cases_rev2/workload",
       "+test=converge +case=tests/cases_rev2/converge",
       "+test=core_reset +then=settings_reset",
-      "+test=ring_reset",
+      "+test=ring_reset +then=reset_settings",
       "+test=cadence",
       "+test=fullscale +case=tests/cases_rev2/fullscale",
       "+test=far_window",
       "+test=meter",
       "+test=adapt_control +then=coarse_delay",
-      "+test=registers",
+      "+test=registers +then=reset_command",
       "+test=coefficients",
       "+test=adc_gaps +case=tests/cases_rev2/adc_gaps"
     ]

@@ -540,17 +540,22 @@ module echo_canceller_tb;
       fail($sformatf("%0d mismatches against expected.mem", mismatches));
   endtask
 
+  // Assert the core reset and restart what the checks count from it
+  task automatic begin_core_reset(input int coming);
+    core_rst_n = 1'b0;
+    assert_edge = coming;
+    valid_checks = 0;
+    taken_early = 0;
+    taken_late = 0;
+    ready_early = FAR_EDGE;
+    ready_late = FAR_EDGE;
+    expected_cadence_errors = 0;
+    expected_realignments = 0;
+  endtask
+
   task automatic apply_resets(input int coming);
     if (core_reset_request && core_rst_n) begin
-      core_rst_n = 1'b0;
-      assert_edge = coming;
-      valid_checks = 0;
-      taken_early = 0;
-      taken_late = 0;
-      ready_early = FAR_EDGE;
-      ready_late = FAR_EDGE;
-      expected_cadence_errors = 0;
-      expected_realignments = 0;
+      begin_core_reset(coming);
     end else if (!core_reset_request && !core_rst_n && (!release_aligned || tx_phase == tx_gap)) begin
       core_rst_n = 1'b1;
       release_edge = coming;
@@ -2682,7 +2687,31 @@ module echo_canceller_tb;
 
   initial begin
     wait (run_requested);
-    if (!(then_name inside {"", "settings_reset", "coarse_delay"}))
+    if (test_name == "reset_command") begin
+      run_reset_command();
+      run_done = 1;
+    end else if (then_name == "reset_command") begin
+      wait (then_requested);
+      run_reset_command();
+      then_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_requested);
+    if (test_name == "reset_settings") begin
+      run_reset_settings();
+      run_done = 1;
+    end else if (then_name == "reset_settings") begin
+      wait (then_requested);
+      run_reset_settings();
+      then_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_requested);
+    if (!(then_name inside {"", "settings_reset", "coarse_delay", "reset_command", "reset_settings"}))
       fail($sformatf("unknown follow-on run '%s'", then_name));
   end
 
@@ -2690,7 +2719,7 @@ module echo_canceller_tb;
     wait (run_requested);
     if (!(test_name inside {"workload", "converge", "fullscale", "adc_gaps", "registers", "core_reset", "ring_reset",
                             "cadence", "meter", "far_window", "adapt_control", "coefficients", "settings_reset",
-                            "coarse_delay"}))
+                            "coarse_delay", "reset_command", "reset_settings"}))
       fail($sformatf("unknown run '%s'", test_name));
   end
 
@@ -2801,6 +2830,352 @@ module echo_canceller_tb;
     constant_symbols = 0;
     reg_write(ADDR_STEP, 16'hE78E);
     wait_edges(100);
+  endtask
+
+  // Put the bench's own checks and stimulus back to plain traffic before a follow-on run
+  task automatic plain_traffic();
+    dac_mirror = 0;
+    for (int q = 0; q < 4; q++)
+      far_mode[q] = 0;
+    constant_symbols = 0;
+    adc_on = 1;
+    adc_drop_period = 0;
+    start_traffic();
+  endtask
+
+  // Write a command in ring cycle w, read STATUS in every ring cycle after it, and let core_rst_n fall
+  // phase_ps after the edge of ring cycle w + d, for four ring cycles. The node answers a read at the
+  // edge that takes it, from the registers as they stood before that edge, so the read taken at the
+  // first edge after the fall shows the ring side as it was when the reset began.
+  task automatic command_against_reset(input logic [15:0] code, input int d, input int phase_ps,
+                                       output logic [15:0] prior, output logic [15:0] at_fall);
+    wait_status(16'h0006, 16'h0000, 100, "settings or command pending before the command");
+    agent_word = ring.request(1'b1, 2'd0, ADDR_COMMAND, code);
+    fork
+      agent(OP_STATUS_TRACE);
+      begin
+        wait (ring_in_valid);
+        repeat (d + 1) @(posedge ring_clk);
+        #(phase_ps * 1ps);
+        core_reset_request = 1;
+        begin_core_reset(edge_next);
+        #40ns;
+        core_reset_request = 0;
+      end
+    join
+    if (agent_word[24])
+      fail($sformatf("command %0d refused", code));
+    prior = d > 0 ? status_trace[d - 1] : 16'h0000;
+    at_fall = status_trace[d];
+    wait (core_rst_n);
+    ring.idle(10);
+    wait_status(16'h00F8, 16'h00F8, 100, "slices and far echo ready after the core reset");
+    wait_status(16'h0004, 16'h0000, 100, "command still pending after the core reset");
+  endtask
+
+  function automatic string status_text(input logic [15:0] status, input bit taken);
+    if (!taken)
+      return "none";
+    return $sformatf("%04h", status);
+  endfunction
+
+  function automatic string verdict(input bit wrong);
+    if (wrong)
+      return ", wrong";
+    return "";
+  endfunction
+
+  // A command pending when a core reset begins runs after it, and one that had finished does not run again
+  task automatic run_reset_command();
+    int phases [3];
+    int value;
+    int expected;
+    int wrong;
+    int resets;
+    bit busy;
+    bit result;
+    bit missed;
+    string outcome;
+    logic [15:0] prior;
+    logic [15:0] at_fall;
+    logic [15:0] status;
+    if (test_name == "reset_command") begin
+      default_channel();
+      noise_amplitude = 2;
+      bring_up();
+    end
+    plain_traffic();
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    wait_status(16'h00FE, 16'h00F8, 100, "slices and far echo ready before the resets");
+    phases = '{1300, 4900, 8700};
+    wrong = 0;
+    resets = 0;
+
+    $display("reset_command: coefficient write 103 to slice D, macro 4, phase 0, tap 3 against a core reset");
+    reg_write(ADDR_COEF_SELECT, coef_select(3, 4, 0, 3));
+    reg_write(ADDR_COEF_DATA, 16'h0103);
+    for (int d = 0; d <= 10; d++) begin
+      foreach (phases[k]) begin
+        command_against_reset(COMMAND_WRITE_COEF, d, phases[k], prior, at_fall);
+        coef_read(3, 4, 0, 3, value);
+        expected = at_fall[2] ? 16'h103 : 0;
+        resets++;
+        if (value != expected)
+          wrong++;
+        $display("reset_command: write, d %0d, fall %0.1f ns into the cycle, STATUS %s before the fall and %04h at it, tap reads %03h, expected %03h%s",
+                 d, real'(phases[k]) / 1000.0, status_text(prior, d > 0), at_fall, value & 12'hFFF, expected,
+                 verdict(value != expected));
+      end
+    end
+
+    $display("reset_command: meter start on pair B, k = 6, against a core reset");
+    reg_write(ADDR_METER_CONTROL, 16'h0061);
+    for (int d = 0; d <= 10; d++) begin
+      foreach (phases[k]) begin
+        command_against_reset(COMMAND_START_METER, d, phases[k], prior, at_fall);
+        busy = 0;
+        result = 0;
+        for (int i = 0; i < 40 && !result; i++) begin
+          reg_read(ADDR_STATUS, status);
+          busy |= status[12];
+          result |= status[13];
+        end
+        resets++;
+        missed = at_fall[2] ? !result : busy || result;
+        wrong += missed;
+        if (result)
+          outcome = "a meter result";
+        else if (busy)
+          outcome = "the meter busy with no result";
+        else
+          outcome = "no meter run";
+        $display("reset_command: meter, d %0d, fall %0.1f ns into the cycle, STATUS %s before the fall and %04h at it, %s after the reset%s",
+                 d, real'(phases[k]) / 1000.0, status_text(prior, d > 0), at_fall, outcome, verdict(missed));
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d commands met by a core reset ran against the STATUS of the reset's ring cycle",
+                     wrong, resets));
+    else
+      $display("reset_command: %0d commands met by a core reset, each ran as STATUS [2] showed at the reset", resets);
+  endtask
+
+  task automatic wait_transfer();
+    wait_status(16'h0002, 16'h0000, 100, "settings transfer pending");
+  endtask
+
+  // Send one more set than the plain variant, with a setting that no case here uses
+  task automatic extra_set(input bit extra);
+    if (extra) begin
+      reg_write(ADDR_STEP_FAR, 16'h00A9);
+      wait_transfer();
+    end
+  endtask
+
+  // Ring reset with nothing in flight, from which both variants of a case count their sets
+  task automatic quiet_ring_reset();
+    ring.assert_reset();
+    ring.idle(2);
+    ring.release_reset();
+    ring.idle(10);
+    wait_status(16'h00FE, 16'h00F8, 100, "slices ready and no transfer pending after a ring reset");
+  endtask
+
+  // Ring reset of three ring cycles; gives the core edge at which it was asserted
+  task automatic short_ring_reset(output int first_edge);
+    ring.assert_reset();
+    first_edge = edge_next;
+    ring.idle(2);
+    ring.release_reset();
+    ring.idle(10);
+    wait_status(16'h00FE, 16'h00F8, 100, "status back after the ring reset");
+  endtask
+
+  task automatic wait_past(input int edge_index);
+    while (edge_next <= edge_index)
+      wait_edges(1);
+  endtask
+
+  // Meter run finished, DAC codes all 0, adc_valid low, then a ring reset
+  task automatic reset_settings_meter(input bit extra, output bit wrong);
+    logic [15:0] status;
+    logic [15:0] status_before;
+    logic [15:0] lag_before;
+    logic [15:0] gain_before;
+    logic [15:0] lag;
+    logic [15:0] gain;
+    int first_edge;
+    int codes;
+    bit busy;
+    bit result_lost;
+    string meter_state;
+    quiet_ring_reset();
+    core_reset_request = 1;
+    wait_edges(8);
+    ring.idle(4);
+    core_reset_request = 0;
+    wait (core_rst_n);
+    ring.idle(10);
+    wait_status(16'h00FE, 16'h00F8, 100, "slices ready after the core reset");
+    reg_write(ADDR_METER_CONTROL, 16'h0061);
+    wait_transfer();
+    extra_set(extra);
+    command(COMMAND_START_METER);
+    wait_status(16'h3000, 16'h2000, 200, "meter result before the ring reset");
+    reg_read(ADDR_STATUS, status_before);
+    reg_read(ADDR_METER_LAG, lag_before);
+    reg_read(ADDR_METER_GAIN, gain_before);
+    adc_on = 0;
+    wait_edges(20);
+
+    short_ring_reset(first_edge);
+    busy = 0;
+    result_lost = 0;
+    for (int i = 0; i < 30; i++) begin
+      reg_read(ADDR_STATUS, status);
+      busy |= status[12];
+      result_lost |= status[13] != status_before[13];
+    end
+    reg_read(ADDR_METER_LAG, lag);
+    reg_read(ADDR_METER_GAIN, gain);
+    wait_past(first_edge + 200);
+    codes = 0;
+    for (int e = first_edge; e < first_edge + 200; e++)
+      if (signed_field(64'(log_dac_data[e & LOG_MASK]), 7, 7) != 0 || !log_dac_valid[e & LOG_MASK])
+        codes++;
+    wrong = codes > 0 || busy || result_lost || lag != lag_before || gain != gain_before;
+    meter_state = "idle";
+    if (busy)
+      meter_state = "busy again";
+    $display("reset_settings: meter, %0d extra set, %0d codes of pair B not 0 in 200 cycles from the reset, meter %s, METER_LAG %0d then %0d, METER_GAIN %03h then %03h%s",
+             extra, codes, meter_state, lag_before, lag, gain_before, gain, verdict(wrong));
+    adc_on = 1;
+  endtask
+
+  // Fine adaptation on, a coefficient read of slice A, adc_valid low, then a ring reset
+  task automatic reset_settings_read(input bit extra, output bit wrong);
+    logic [15:0] earlier;
+    logic [15:0] prior;
+    logic [15:0] now;
+    logic [15:0] changed;
+    int first_edge;
+    bit done;
+    quiet_ring_reset();
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0004);
+    wait_transfer();
+    reg_write(ADDR_COEF_SELECT, coef_select(0, 4, 0, 0));
+    wait_transfer();
+    extra_set(extra);
+    reg_read(ADDR_COEF_READ, earlier);
+    command(COMMAND_READ_COEF);
+    wait_command_idle();
+    done = 0;
+    for (int i = 0; i < 40 && !done; i++) begin
+      reg_read(ADDR_COEF_READ, now);
+      done = now[15] != earlier[15];
+    end
+    if (!done)
+      fail("COEF_READ did not toggle after the read command");
+    wait_edges(3000);
+    adc_on = 0;
+    wait_edges(20);
+    reg_read(ADDR_COEF_READ, prior);
+
+    short_ring_reset(first_edge);
+    changed = prior;
+    for (int i = 0; i < 30; i++) begin
+      reg_read(ADDR_COEF_READ, now);
+      if (now != prior && changed == prior)
+        changed = now;
+    end
+    wrong = changed != prior;
+    $display("reset_settings: read, %0d extra set, COEF_READ %04h before the reset and %04h after it%s",
+             extra, prior, changed, verdict(wrong));
+    adc_on = 1;
+  endtask
+
+  // Coarse adaptation on, a coefficient write to slice D that adapts away, adc_valid low, then a ring reset
+  task automatic reset_settings_write(input bit extra, output bit wrong);
+    int reference [4];
+    int first_edge;
+    int jumps;
+    int code;
+    int value;
+    quiet_ring_reset();
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0001);
+    wait_transfer();
+    reg_write(ADDR_COEF_SELECT, coef_select(3, 1, 0, 1));
+    wait_transfer();
+    reg_write(ADDR_COEF_DATA, 16'(-74 & 12'hFFF));
+    wait_transfer();
+    extra_set(extra);
+    command(COMMAND_WRITE_COEF);
+    wait_command_idle();
+    wait_edges(4000);
+
+    // Freeze the taps and hold every symbol, so that the codes of pair D repeat in every frame.
+    // Level 15 on pair D puts a change of two or more in tap 9 on its code.
+    adc_on = 0;
+    constant_symbols = 1;
+    constant_data = 16'h7000;
+    wait_edges(100);
+    for (int e = edge_next - 34; e < edge_next - 2; e++) begin
+      code = signed_field(64'(log_dac_data[e & LOG_MASK]), 21, 7);
+      if (e < edge_next - 30)
+        reference[e % 4] = code;
+      else if (code != reference[e % 4])
+        fail($sformatf("bench: DAC code %0d of pair D at edge %0d, %0d four edges before with frozen taps",
+                       code, e - release_edge, reference[e % 4]));
+    end
+
+    short_ring_reset(first_edge);
+    wait_past(first_edge + 200);
+    jumps = 0;
+    for (int e = first_edge; e < first_edge + 200; e++)
+      if (signed_field(64'(log_dac_data[e & LOG_MASK]), 21, 7) != reference[e % 4] || !log_dac_valid[e & LOG_MASK])
+        jumps++;
+    coef_read(3, 1, 0, 1, value);
+    wrong = jumps > 0 || value == -74;
+    $display("reset_settings: write, %0d extra set, codes of pair D %0d %0d %0d %0d in each frame before the reset, %0d other codes in 200 cycles from it, tap reads %0d after it%s",
+             extra, reference[0], reference[1], reference[2], reference[3], jumps, value, verdict(wrong));
+    constant_symbols = 0;
+    adc_on = 1;
+  endtask
+
+  // A ring reset runs no command and applies no earlier setting, whatever the count of sets before it
+  task automatic run_reset_settings();
+    bit wrong;
+    int misses;
+    if (test_name == "reset_settings") begin
+      default_channel();
+      noise_amplitude = 2;
+      bring_up();
+    end
+    plain_traffic();
+    wait_edges(100);
+    misses = 0;
+
+    $display("reset_settings: meter result before a ring reset");
+    for (int extra = 0; extra < 2; extra++) begin
+      reset_settings_meter(extra[0], wrong);
+      misses += wrong;
+    end
+
+    $display("reset_settings: coefficient read before a ring reset");
+    for (int extra = 0; extra < 2; extra++) begin
+      reset_settings_read(extra[0], wrong);
+      misses += wrong;
+    end
+
+    $display("reset_settings: coefficient write before a ring reset");
+    for (int extra = 0; extra < 2; extra++) begin
+      reset_settings_write(extra[0], wrong);
+      misses += wrong;
+    end
+    if (misses > 0)
+      fail($sformatf("%0d of 6 ring resets ran a command or setting sent before them", misses));
+    else
+      wait_edges(100);
   endtask
 
 endmodule
