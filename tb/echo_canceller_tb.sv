@@ -2845,8 +2845,9 @@ module echo_canceller_tb;
 
   // Write a command in ring cycle w, read STATUS in every ring cycle after it, and let core_rst_n fall
   // phase_ps after the edge of ring cycle w + d, for four ring cycles. The node answers a read at the
-  // edge that takes it, from the registers as they stood before that edge, so the read taken at the
-  // first edge after the fall shows the ring side as it was when the reset began.
+  // edge that takes it, from the registers as they stood before that edge. What software last saw
+  // before the reset is the read answered at the last edge before the fall, or the command write
+  // itself when d is 0.
   task automatic command_against_reset(input logic [15:0] code, input int d, input int phase_ps,
                                        output logic [15:0] prior, output logic [15:0] at_fall);
     wait_status(16'h0006, 16'h0000, 100, "settings or command pending before the command");
@@ -2865,7 +2866,7 @@ module echo_canceller_tb;
     join
     if (agent_word[24])
       fail($sformatf("command %0d refused", code));
-    prior = d > 0 ? status_trace[d - 1] : 16'h0000;
+    prior = d > 0 ? status_trace[d - 1] : 16'h0004;
     at_fall = status_trace[d];
     wait (core_rst_n);
     ring.idle(10);
@@ -2875,7 +2876,7 @@ module echo_canceller_tb;
 
   function automatic string status_text(input logic [15:0] status, input bit taken);
     if (!taken)
-      return "none";
+      return "none, the write itself";
     return $sformatf("%04h", status);
   endfunction
 
@@ -2885,7 +2886,8 @@ module echo_canceller_tb;
     return "";
   endfunction
 
-  // A command pending when a core reset begins runs after it, and one that had finished does not run again
+  // A command that the last STATUS read before a core reset showed pending runs after the reset, and
+  // one that it showed finished does not run again
   task automatic run_reset_command();
     int phases [3];
     int value;
@@ -2918,7 +2920,7 @@ module echo_canceller_tb;
       foreach (phases[k]) begin
         command_against_reset(COMMAND_WRITE_COEF, d, phases[k], prior, at_fall);
         coef_read(3, 4, 0, 3, value);
-        expected = at_fall[2] ? 16'h103 : 0;
+        expected = prior[2] ? 16'h103 : 0;
         resets++;
         if (value != expected)
           wrong++;
@@ -2941,7 +2943,7 @@ module echo_canceller_tb;
           result |= status[13];
         end
         resets++;
-        missed = at_fall[2] ? !result : busy || result;
+        missed = prior[2] ? !result : busy || result;
         wrong += missed;
         if (result)
           outcome = "a meter result";
@@ -2954,10 +2956,10 @@ module echo_canceller_tb;
       end
     end
     if (wrong > 0)
-      fail($sformatf("%0d of %0d commands met by a core reset ran against the STATUS of the reset's ring cycle",
+      fail($sformatf("%0d of %0d commands met by a core reset ran against the last STATUS read before it",
                      wrong, resets));
     else
-      $display("reset_command: %0d commands met by a core reset, each ran as STATUS [2] showed at the reset", resets);
+      $display("reset_command: %0d commands met by a core reset, each ran as the last STATUS read before it showed", resets);
   endtask
 
   task automatic wait_transfer();
