@@ -232,9 +232,9 @@ Settings are held in the ring clock domain and sent to the core as one set (see 
 transfer*). Status is sent from the core to the ring domain in the same way, and a read gives
 the last status that arrived. The reset values are those after a ring reset. The status
 registers have none. After a ring reset ``STATUS`` [13:3] and the registers from 0x21 on read 0
-until the first status set arrives, which with the core running is one ring cycle after the
-reset ends. That set carries the status of about the time the ring reset began, and the next,
-a few ring cycles later, is current. ``COEF_READ`` [15] then takes the core's value.
+until the first status set arrives, which with the core running is one or two ring cycles
+after the reset ends. That set carries the status of the time the reset ended.
+``COEF_READ`` [15] then takes the core's value.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +423,9 @@ Ordering where requests meet
    * - Command written while the core is in reset
      - The command stays pending and runs after the reset ends.
    * - Command in flight when a core reset begins
-     - It runs after the reset ends; it may also have run before the reset.
+     - When the last ``STATUS`` read answered before ``core_rst_n`` falls shows [2] = 1, the
+       command runs after the reset ends, ahead of any command written since. It may also have
+       run before the reset. A command that this read shows finished does not run again.
    * - Two ring writes to one register in a row
      - The second wins.
    * - Coefficient write against an update of the same word in flight
@@ -484,9 +486,11 @@ Resets
    * - ``ring_rst_n`` alone
      - Every ring register returns to its reset value, ``ring_out_valid`` is low until the
        reset ends, and the defaults are then sent to the core, which applies them (adaptation
-       off). The defaults load no gain term. Core data flow goes on. The slices' coefficients
-       are kept. The far-echo window of each pair whose offset is not 16 moves, which clears
-       that pair's coefficients.
+       off). A set in flight when ``ring_rst_n`` falls is applied or dropped before the
+       defaults, and a command in it runs at most once. The defaults reach the core within
+       four ring cycles after the reset ends, and load no gain term. Core data flow goes on.
+       The slices' coefficients are kept. The far-echo window of each pair whose offset is not
+       16 moves, which clears that pair's coefficients.
    * - Both
      - Both of the above.
 

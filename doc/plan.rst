@@ -563,8 +563,8 @@ the negation gives the gain in the convention of ``DAC_GAIN`` and the coarse upd
 Crossings
 ~~~~~~~~~
 
-``core_rst_n`` and ``ring_rst_n`` each go through a two-flop reset synchronizer behind the
-``reset_sync`` wrapper. Every other register takes the synchronized reset synchronously, so all
+``core_rst_n`` and ``ring_rst_n`` each go through a two-flop reset synchronizer in each clock
+domain, behind the ``reset_sync`` wrapper. Every other register takes the synchronized reset synchronously, so all
 other flops are plain scan flops. The datapath has no reset; valids, counters and state do.
 
 Settings go from the ring domain to the core through a toggle handshake: the ring side holds the
@@ -577,7 +577,16 @@ The core reset is also synchronized into the ring domain. While it is asserted t
 nothing and ignores acknowledgements. At reset the core side's seen bit starts from the
 synchronized ring toggle, so no stale set is taken. When the reset ends the ring side sends the
 whole set again. A command is kept pending in the ring domain until a set that carried it is
-acknowledged with the core out of reset.
+acknowledged with the core out of reset. The ring side sees a core reset two or three ring cycles
+after it begins, so a command that it took in the three ring cycles before is queued again, ahead
+of any command written since, and runs after the reset.
+
+A ring reset returns the settings request to 0 and loads the held set with the defaults, with no
+command and no gain load, at the same edge. A toggle that the reset makes therefore carries the
+defaults, and the core never takes an earlier set again. The status request is restarted by the
+ring reset as the core domain sees it, together with the ring side's acknowledgement, and a core
+reset keeps both the request and the snapshot. A toggle on its way to the ring side therefore
+always meets a held bus that stays still until it is answered.
 
 Scan
 ----

@@ -134,16 +134,45 @@ Runs
        and 24 changes of ``LOOP_DELAY_A`` between 12 and 8. Every own coarse tap of a phase sees
        the same level in every update, so taps 0 to 11 of slice A must read the same value in
        each phase, and not all of them 0
+   * - ``test=reset_command``
+     - A coefficient write to slice D and, separately, a meter start, each met by a core reset
+       d = 0 to 10 ring cycles after the command write, at three points of the ring cycle, with
+       ``STATUS`` read in every ring cycle. When the last read answered before the fall shows
+       [2] = 1 the tap must read the written value after the reset (the meter must give a
+       result); when it shows 0 the tap must read 0 (no meter run)
+   * - ``test=reset_settings``
+     - A ring reset after a meter start, a coefficient read and a coefficient write, each the
+       last set sent, once with one more set ahead of the command so that either value of the
+       request toggle is met. No command may run again: pair B's codes stay 0 and no new meter
+       result appears, ``COEF_READ`` keeps its value and toggle, and the written tap keeps its
+       adapted value with pair D's codes unchanged
 
-The last two runs can also follow another run in the same simulation: ``+test=core_reset
+The last four runs can also follow another run in the same simulation: ``+test=core_reset
 +then=settings_reset`` runs both, one after the other. The sign-off's bench check takes at most
 twelve runs, so design.json and the files of the partitions and of the late-change revision
-(``designs/*_eco.json``) run them this way, after ``core_reset`` and ``adapt_control``. ``make
-bench`` runs each of the fourteen alone. The twelve entries of design.json take about 10 s
-together in two-state simulation. In four-state simulation (``make bench-4state``) the fourteen
-runs take about 15 s. The workload's stimulus and its port trace, which placement reads, are the same byte for
-byte as before them, and new bench code must keep them so. The late change has its own test,
+(``designs/*_eco.json``) run ``settings_reset`` and ``coarse_delay`` this way, after
+``core_reset`` and ``adapt_control``, and the two tops' files run ``reset_command`` after
+``registers`` and ``reset_settings`` after ``ring_reset``. ``make bench`` runs each of the
+sixteen alone. The twelve entries of design.json take about 10 s together in two-state
+simulation, and the sixteen runs take about 17 s in four-state simulation (``make
+bench-4state``). The workload's stimulus, and the activity of every signal in its port trace,
+which placement reads, must not change with new bench code. The late change has its own test,
 described in ``eco/README.rst``.
+
+Handshake timing
+----------------
+
+Simulation at the ports has no delays, so it cannot see a held bus captured while it changes.
+``make handshake-check`` simulates the RTL top from ``tests/handshake_tb.sv``, with the status
+changing in every core cycle and the settings in every ring cycle, and times every capture by
+the receiving side from the last change of its held bus. Each capture must come at least one
+core period (0.937 ns, the crossings' ``set_max_delay``) after the change. The sweeps pulse
+``core_rst_n``, ``ring_rst_n`` and both together, 1 to 60 ns wide at 40 phases against the ring
+clock, with the settings carrying a coefficient read in the ring sweep. The first set sent after
+each ring reset's end must also reach the core within four ring cycles. The check prints one
+line per handshake and sweep and ends with ``handshake-check: PASS``. It fails on a capture
+under the bound, a late set, a sweep without captures, a watchdog or a non-zero exit. It takes
+about 85 s, most of it the build.
 
 Scan capture
 ------------
