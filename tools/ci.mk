@@ -14,15 +14,21 @@ CI_CORES := 4
 # Run every step, so that one failure does not hide the others, and fail at the end
 .PHONY: ci ci-steps
 ci:
-	@for tool in gatesyn laypnr eqcheck poppy; do \
+	@for tool in gatesyn laypnr eqcheck poppy verilator; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
-	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan, then mutants"
+	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan, handshake timing, then mutants"
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; status=$$?; \
 	  $(MAKE) --no-print-directory ci-mutants || status=1; \
 	  if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; exit $$status
 
-ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-floorplan ci-floorplan-top
+ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-floorplan ci-floorplan-top \
+  ci-handshake
+
+# Capture timing of the top's two handshakes under reset pulses, in Verilator
+.PHONY: ci-handshake
+ci-handshake:
+	@$(MAKE) --no-print-directory handshake-check CHECK_THREADS=$(CI_CORES)
 
 # Sources and bench at each level
 .PHONY: $(CI_LEVELS:%=ci-signoff-%)
