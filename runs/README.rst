@@ -418,3 +418,16 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 6,286 / 4,896 / 2,483; eco 6,292
      - :doc:`r33-release-1-2`
+   * - R35
+     - echo_canceller, echo_canceller-eco
+     - 3ade5a8
+     - the top laid out again with the mended handshakes, and recording runs of both tops
+       (bench, size, placement, routing, power, slack, constrained, exceptions, goals, frozen);
+       no full sign-off
+     - +2.0; eco +2.0
+     - 0
+     - +10.2; eco +10.2
+     - none
+     - 0
+     - 2,379
+     - :doc:`r35-handshake-mends`

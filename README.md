@@ -18,6 +18,17 @@ The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are i
 
 ## Status
 
+Main carries three mends of the top's clock-domain handshakes, in both revisions (commit
+3ade5a8, run R35, [runs/r35-handshake-mends.rst](runs/r35-handshake-mends.rst)). A command that
+the last `STATUS` read before a core reset showed pending now runs after the reset, a ring reset
+runs no earlier set, command or gain load, and the ring side never captures a status snapshot
+while the core reloads it. The bench runs `reset_command` and `reset_settings` and
+`make handshake-check` fail on 1.2's RTL and pass on the mended one, and the specification
+states the outcomes. The top was laid out again (the partitions' layouts are 1.2's byte for
+byte). Recording runs of both tops pass their slack, placement, routing, bench and size checks,
+with setup +2.0 ps and hold +10.2 ps, but no full sign-off or release run has judged the new top
+yet, so main is not a release. The layout picture above is of the new top.
+
 Release 1.2 (commit 1acd518, release run R34) is the signed-off release. Both revisions give
 SIGNOFF PASS with the release bars at every level, every own check passed in the same run, and
 `make handoff` passed in its checkout ([runs/r33-release-1-2.rst](runs/r33-release-1-2.rst)).
@@ -134,6 +145,16 @@ they rest on the typical view's hold times, which no derate covers.
 
 ### Open
 
+- The mended top (3ade5a8) has had no full sign-off in either revision and no release run or
+  `make handoff`: DRC, LVS, antenna, IR drop, mutants, gate-level simulation, equivalence and
+  crossings are unjudged on its layout (R35). The late-change top's power was not measured, and
+  its row in `runs/signoff.csv` keeps 1.2's power figures, so a release run's record check will
+  fail on it until that row is recorded again after the late-change slice's sign-off.
+- The new top's setup margin is +2.0 ps (1.2: +30.2). Its worst path carries a `COEF_DATA`
+  bit from the settings register to slice A through twelve repair buffers.
+- A command whose clear and a core reset fall in the same ring cycle, within a synchronizer's
+  aperture of the edge, may be judged one cycle either way; the bench places every fall away from
+  a ring edge.
 - The slices' setup margin fell from +19.8 ps (1.1) to +12.0 ps. Its worst path, in the
   truncation filter, has 22 cells and a launch clock 61 ps later than its capture clock (the
   run record names every level's worst paths). Flat timing leaves +5.4 ps on the same path.
