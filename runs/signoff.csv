@@ -25,10 +25,10 @@ echo_canceller-eco,die_area_um2,109792
 echo_canceller-eco,excepted_endpoints,1288
 echo_canceller-eco,exceptions,14
 echo_canceller-eco,hold_slack_ns,0.010158
-echo_canceller-eco,logic_power_mw,3.49871
+echo_canceller-eco,logic_power_mw,3.33591
 echo_canceller-eco,max_delays_ns,10.937
 echo_canceller-eco,period_ns,0.937
-echo_canceller-eco,power_mw,175.799
+echo_canceller-eco,power_mw,175.636
 echo_canceller-eco,setup_slack_ns,0.001996
 echo_canceller-eco,synth_cells,11275
 echo_canceller-eco,timed_endpoints,11182
