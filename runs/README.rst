@@ -431,3 +431,15 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 2,379
      - :doc:`r35-handshake-mends`
+   * - R36
+     - both revisions, every level
+     - 6a996dd
+     - release run of 1.3, make signoff with release bars, PASS at every level of both
+       revisions, every own check and both hand-off manifests; release 1.3
+     - +12.0 / +29.9 / +2.0; eco +12.0 / +2.0
+     - 0
+     - +12.7 / +11.5 / +10.2; eco +12.7 / +10.2
+     - none
+     - 0
+     - 6,286 / 4,896 / 2,379; eco 6,292
+     - :doc:`r36-release-1-3`

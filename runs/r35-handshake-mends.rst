@@ -49,8 +49,8 @@ their RTL did not change. The top was synthesized and laid out again (11,275 cel
 
 The top's setup margin fell from +30.2 to +2.0 ps. Its worst path now runs from
 ``u_settings_transfer.core_settings[165]`` (a bit of ``COEF_DATA``) to ``cfg_coef_data[6]`` of
-slice A, through twelve repair buffers across the die, where 1.2's placement had the settings
-register nearer that slice. The flat timing check passed (hold +9.1 ps in both modes).
+slice A, through an inverter and eleven repair buffers from the middle channel to the slice's
+far edge (see :doc:`r36-release-1-3`). The flat timing check passed (hold +9.1 ps in both modes).
 
 What did not run
 ----------------
