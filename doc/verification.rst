@@ -502,3 +502,15 @@ These checks were also run at b119444, each into its own output folder:
 
 The top and both late-change levels have no fault to plant. Coverage, the netlist simulations
 and the layout checks were not run again for these changes.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 mends the top's two clock-domain handshakes, and the top's draw numbers one of its
+survivors anew. The mutant checks of both tops in the release run R36
+(6a996dd), and of the base top in the CI run of the same commit, caught 29 of 30 and 17 of 20 of
+the control mutants. The survivors are 12, 97, 98 and 102. 97, 98 and 102 are the changes argued
+above as ``echo_canceller`` 97, 98 and 102, at the same lines. 12 is the change argued above as
+``echo_canceller`` 11: far_window.sv line 44, ``read_request`` of the far-echo partition's pair
+1 stuck at 1. The draws set 20 and 23 aside by rule, as before. The partitions' RTL did not
+change, and their checks in R36 gave the counts and survivors of R34.

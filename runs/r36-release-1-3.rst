@@ -109,8 +109,8 @@ port skew is 10.0 ps at SS against a bound of 46.9 ps.
 The mutants' bars passed at every level. The partitions' survivors are R34's. Both tops caught
 29 of 30 and 17 of 20, with survivors 12, 97, 98 and 102: 97, 98 and 102 are the changes argued
 under those numbers in the verification guide, and 12 is the change argued there as
-``echo_canceller`` 11 (``read_request`` of the far-echo partition's pair 1 stuck at 1), renumbered
-because the mended top has more mutation sites ahead of it. The planted faults of the slice
+``echo_canceller`` 11 (``read_request`` of the far-echo partition's pair 1 stuck at 1), under a
+new number in the mended top's draw. The planted faults of the slice
 (``sum_gate_late``) and of the far-echo partition (``capture_test_mode``) failed their tests, as
 the ``faults`` check requires.
 
