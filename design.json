@@ -76,7 +76,7 @@
       "+test=meter",
       "+test=adapt_control +then=coarse_delay",
       "+test=registers +then=reset_command",
-      "+test=coefficients",
+      "+test=coefficients +then=reset_operands",
       "+test=adc_gaps"
     ]
   },

@@ -30,6 +30,8 @@ module echo_canceller (
   localparam logic [SETTINGS_WIDTH-1:0] SETTINGS_DEFAULTS = {12'h000, 12'h000, 4'hA, 2'd0, {4{11'd16}},
                                                              {4{12'h200}}, {4{5'd8}}, 8'hAA, 16'hE78E,
                                                              5'h00};
+  // COEF_DATA, COEF_SELECT and METER_CONTROL, the operands of the commands, at the top of the set
+  localparam int COMMAND_OPERAND_WIDTH = 30;
 
   // Resets
   logic core_reset_n;
@@ -126,6 +128,7 @@ module echo_canceller (
   logic        ring_command_pending;
   logic [2:0]  ring_command;
   logic        ring_command_taken;
+  logic        ring_command_retry;
   logic        ring_transfer_pending;
   logic        access;
   logic        access_write;
@@ -535,8 +538,9 @@ module echo_canceller (
 
   // Settings from the ring domain
   settings_transfer #(
-    .WIDTH    (SETTINGS_WIDTH),
-    .DEFAULTS (SETTINGS_DEFAULTS)
+    .WIDTH         (SETTINGS_WIDTH),
+    .DEFAULTS      (SETTINGS_DEFAULTS),
+    .OPERAND_WIDTH (COMMAND_OPERAND_WIDTH)
   ) u_settings_transfer (
     .ring_clk               (ring_clk),
     .ring_rst_n             (ring_reset_n),
@@ -546,6 +550,7 @@ module echo_canceller (
     .ring_gain_load_request (ring_gain_load_request),
     .ring_command_pending   (ring_command_pending),
     .ring_command           (ring_command),
+    .ring_command_retry     (ring_command_retry),
     .ring_command_taken     (ring_command_taken),
     .ring_transfer_pending  (ring_transfer_pending),
     .core_clk               (core_clk),
@@ -608,7 +613,8 @@ module echo_canceller (
     .settings_written  (ring_settings_written),
     .gain_load_request (ring_gain_load_request),
     .command_pending   (ring_command_pending),
-    .command           (ring_command)
+    .command           (ring_command),
+    .command_retry     (ring_command_retry)
   );
 
 endmodule

@@ -23,7 +23,8 @@ module ring_registers (
   output logic         settings_written,
   output logic [3:0]   gain_load_request,
   output logic         command_pending,
-  output logic [2:0]   command
+  output logic [2:0]   command,
+  output logic         command_retry
 );
 
   logic [4:0]       adapt_enable;
@@ -257,7 +258,7 @@ module ring_registers (
   // The node sees a core reset two or three ring cycles after it begins, so a command taken in the
   // three ring cycles before may have been cleared by that reset while the last STATUS read ahead
   // of it still showed the command pending. Run such a command again after the reset, ahead of any
-  // command queued since.
+  // command queued since; the settings transfer sends it with the operands that it first went with.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_recently <= 3'd0;
@@ -280,6 +281,7 @@ module ring_registers (
 
   assign command_pending = command_queued || retry_pending;
   assign command = retry_pending ? taken_command : queued_command;
+  assign command_retry = retry_pending;
 
   assign settings = {coef_data, coef_select, meter_exponent, meter_pair, far_offset, dac_gain,
                      loop_delay, step_far, step, adapt_enable};

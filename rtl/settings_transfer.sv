@@ -2,7 +2,9 @@
 
 module settings_transfer #(
   parameter int               WIDTH = 171,
-  parameter logic [WIDTH-1:0] DEFAULTS = '0
+  parameter logic [WIDTH-1:0] DEFAULTS = '0,
+  // The operands of a command are the top OPERAND_WIDTH bits of the set
+  parameter int               OPERAND_WIDTH = 30
 ) (
   // Ring side
   input  logic             ring_clk,
@@ -13,6 +15,7 @@ module settings_transfer #(
   input  logic [3:0]       ring_gain_load_request,
   input  logic             ring_command_pending,
   input  logic [2:0]       ring_command,
+  input  logic             ring_command_retry,
   output logic             ring_command_taken,
   output logic             ring_transfer_pending,
 
@@ -27,6 +30,7 @@ module settings_transfer #(
 );
 
   localparam int HELD_WIDTH = WIDTH + 7;
+  localparam int OPERAND_LSB = WIDTH - OPERAND_WIDTH;
 
   logic                  request;
   logic                  acknowledge;
@@ -41,6 +45,9 @@ module settings_transfer #(
   logic                  sent_command;
   logic                  send;
   logic [3:0]            gain_load_pending;
+  logic [OPERAND_WIDTH-1:0] command_operands;
+  logic [OPERAND_WIDTH-1:0] operands_sent;
+  logic [WIDTH-1:0]      settings_sent;
 
   logic                  seen;
   logic                  first_set;
@@ -68,6 +75,17 @@ module settings_transfer #(
   assign ring_command_taken = acknowledged && sent_command && !ring_core_in_reset;
   assign ring_transfer_pending = dirty || in_flight;
 
+  // A command run again after a core reset goes with the operands of the set that first carried it.
+  // Operands written since then stay unsent, and go with the next set.
+  assign operands_sent = ring_command_retry ? command_operands : ring_settings[WIDTH-1:OPERAND_LSB];
+  assign settings_sent = {operands_sent, ring_settings[OPERAND_LSB-1:0]};
+
+  always_ff @(posedge ring_clk) begin
+    if (send && ring_command_pending && !ring_command_retry) begin
+      command_operands <= ring_settings[WIDTH-1:OPERAND_LSB];
+    end
+  end
+
   // Acknowledgements that come back during a core reset count for nothing, so the whole set is sent again
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
@@ -80,7 +98,7 @@ module settings_transfer #(
       in_flight_previous <= in_flight;
       if (send) begin
         request <= !request;
-        dirty <= ring_settings_written;
+        dirty <= ring_settings_written || operands_sent != ring_settings[WIDTH-1:OPERAND_LSB];
         sent_command <= ring_command_pending;
         gain_load_pending <= ring_gain_load_request;
       end else begin
@@ -102,7 +120,7 @@ module settings_transfer #(
     if (!ring_rst_n) begin
       held <= {7'd0, DEFAULTS};
     end else if (send) begin
-      held <= {gain_load_pending, ring_command_pending ? ring_command : 3'd0, ring_settings};
+      held <= {gain_load_pending, ring_command_pending ? ring_command : 3'd0, settings_sent};
     end
   end
 

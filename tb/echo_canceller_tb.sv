@@ -754,6 +754,7 @@ module echo_canceller_tb;
   localparam int OP_SAME_SET_READ = 12;
   localparam int OP_COMMAND_TIME = 13;
   localparam int OP_STATUS_TRACE = 14;
+  localparam int OP_OPERAND_TRACE = 15;
 
   bit          verbose;
   bit          agent_request;
@@ -797,6 +798,16 @@ module echo_canceller_tb;
   localparam int STATUS_BURST = 24;
 
   logic [15:0] status_trace [STATUS_BURST];
+
+  // What OP_OPERAND_TRACE sends once STATUS [2:0] reads 0, and what it saw: the STATUS read of each
+  // ring cycle after the command, or a flag where that cycle carried one of these writes instead
+  localparam int OPERAND_BURST = 40;
+  logic [31:0] operand_words [4];
+  int          operand_count;
+  logic [15:0] operand_trace [OPERAND_BURST];
+  bit          operand_slot_read [OPERAND_BURST];
+  bit          operand_refused [4];
+  int          operand_slot [4];
 
   task automatic serve();
     logic [15:0] status;
@@ -942,6 +953,50 @@ module echo_canceller_tb;
             fail($sformatf("STATUS read answered %08h", response));
           status_trace[i] = response[15:0];
         end
+      end
+      OP_OPERAND_TRACE: begin
+        // Software that reacts to STATUS: the command goes in at once and a STATUS read follows in
+        // each ring cycle; once a response shows [2:0] = 0, the next ring cycles carry the writes
+        // of operand_words in their place.
+        done = 0;
+        width = 0;
+        fork
+          begin
+            ring.send_now(agent_word);
+            for (int i = 0; i < OPERAND_BURST; i++) begin
+              operand_slot_read[i] = !(done && width < operand_count);
+              if (operand_slot_read[i]) begin
+                ring.send(ring.request(1'b0, 2'd0, ADDR_STATUS, 16'd0));
+              end else begin
+                ring.send(operand_words[width]);
+                width++;
+              end
+            end
+          end
+          begin
+            ring.receive(response);
+            agent_word = response;
+            for (int i = 0, w = 0; i < OPERAND_BURST; i++) begin
+              ring.receive(response);
+              if (!response[30]) begin
+                if (response[24] || response[23:16] != ADDR_STATUS)
+                  fail($sformatf("STATUS read answered %08h", response));
+                operand_trace[i] = response[15:0];
+                if (response[2:0] == 3'b000)
+                  done = 1;
+              end else begin
+                ring.check_response(operand_words[w], response);
+                operand_refused[w] = response[24];
+                operand_slot[w] = i;
+                operand_trace[i] = 16'hXXXX;
+                w++;
+              end
+            end
+          end
+        join
+        if (width != operand_count)
+          fail($sformatf("STATUS [2:0] never read 0 in %0d ring cycles after the command, %0d of %0d writes sent",
+                         OPERAND_BURST, width, operand_count));
       end
       OP_SEND:
         ring.send(agent_word);
@@ -2551,7 +2606,7 @@ module echo_canceller_tb;
       then_name = "";
     case_folder = {"tests/cases/", test_name};
     void'($value$plusargs("case=%s", case_folder));
-    watchdog_us = 100;
+    watchdog_us = test_name == "reset_operands" || then_name == "reset_operands" ? 400 : 100;
     fork
       begin
         #(watchdog_us * 1us);
@@ -2699,6 +2754,18 @@ module echo_canceller_tb;
 
   initial begin
     wait (run_requested);
+    if (test_name == "reset_operands") begin
+      run_reset_operands();
+      run_done = 1;
+    end else if (then_name == "reset_operands") begin
+      wait (then_requested);
+      run_reset_operands();
+      then_done = 1;
+    end
+  end
+
+  initial begin
+    wait (run_requested);
     if (test_name == "reset_settings") begin
       run_reset_settings();
       run_done = 1;
@@ -2711,7 +2778,7 @@ module echo_canceller_tb;
 
   initial begin
     wait (run_requested);
-    if (!(then_name inside {"", "settings_reset", "coarse_delay", "reset_command", "reset_settings"}))
+    if (!(then_name inside {"", "settings_reset", "coarse_delay", "reset_command", "reset_settings", "reset_operands"}))
       fail($sformatf("unknown follow-on run '%s'", then_name));
   end
 
@@ -2719,7 +2786,7 @@ module echo_canceller_tb;
     wait (run_requested);
     if (!(test_name inside {"workload", "converge", "fullscale", "adc_gaps", "registers", "core_reset", "ring_reset",
                             "cadence", "meter", "far_window", "adapt_control", "coefficients", "settings_reset",
-                            "coarse_delay", "reset_command", "reset_settings"}))
+                            "coarse_delay", "reset_command", "reset_settings", "reset_operands"}))
       fail($sformatf("unknown run '%s'", test_name));
   end
 
@@ -2960,6 +3027,166 @@ module echo_canceller_tb;
                      wrong, resets));
     else
       $display("reset_command: %0d commands met by a core reset, each ran as the last STATUS read before it showed", resets);
+  endtask
+
+  // Write a command in ring cycle w and let core_rst_n fall phase_ps after the edge of ring cycle
+  // w + d; the reset lasts 22 ring cycles. Software reads STATUS in every ring cycle and, once a read
+  // shows [2:0] = 0, writes operand_words. The reads answered before the fall are those answered at
+  // edges up to w + d. The command is pending at the fall unless one of them shows [2] = 0. A second
+  // command among operand_words, when taken, is pending at the fall unless it was written before it
+  // and the last of those reads after it shows [2] = 0.
+  task automatic operands_against_reset(input logic [15:0] code, input int d, input int phase_ps,
+                                        output logic [15:0] prior, output bit first_pending,
+                                        output bit second_pending);
+    wait_status(16'h0006, 16'h0000, 100, "settings or command pending before the command");
+    agent_word = ring.request(1'b1, 2'd0, ADDR_COMMAND, code);
+    fork
+      agent(OP_OPERAND_TRACE);
+      begin
+        wait (ring_in_valid);
+        repeat (d + 1) @(posedge ring_clk);
+        #(phase_ps * 1ps);
+        core_reset_request = 1;
+        begin_core_reset(edge_next);
+        #220ns;
+        core_reset_request = 0;
+      end
+    join
+    if (agent_word[24])
+      fail($sformatf("command %0d refused", code));
+    prior = 16'h0004;
+    first_pending = 1;
+    for (int i = 0; i < d; i++) begin
+      if (operand_slot_read[i]) begin
+        prior = operand_trace[i];
+        first_pending &= operand_trace[i][2];
+      end
+    end
+    second_pending = 1;
+    if (operand_count > 2) begin
+      for (int i = operand_slot[2] + 1; i < d; i++)
+        if (operand_slot_read[i])
+          second_pending = operand_trace[i][2];
+    end
+    wait (core_rst_n);
+    ring.idle(10);
+    wait_status(16'h00F8, 16'h00F8, 100, "slices and far echo ready after the core reset");
+    wait_status(16'h0006, 16'h0000, 100, "settings or command still pending after the core reset");
+  endtask
+
+  // A command run again after a core reset takes the operands that it was written with, and operands
+  // written once STATUS [2:0] reads 0 go with the next command, for each command that takes operands
+  task automatic run_reset_operands();
+    int phases [3];
+    int tap1;
+    int tap2;
+    int expected1;
+    int expected2;
+    int wrong;
+    int resets;
+    int codes_b;
+    int codes_c;
+    bit busy;
+    bit result;
+    bit missed;
+    bit first_pending;
+    bit second_pending;
+    string outcome;
+    logic [15:0] prior;
+    logic [15:0] status;
+    logic [15:0] meter_after [2];
+    if (test_name == "reset_operands") begin
+      default_channel();
+      noise_amplitude = 2;
+      bring_up();
+    end
+    plain_traffic();
+    reg_write(ADDR_ADAPT_ENABLE, 16'h0000);
+    wait_status(16'h00FE, 16'h00F8, 100, "slices and far echo ready before the resets");
+    phases = '{1300, 4900, 6800};
+    wrong = 0;
+    resets = 0;
+
+    // Write 113 to tap 1 of slice D, macro 4, phase 0; once STATUS shows no command, the operands
+    // of a write of 224 to tap 2, alone or followed by that command
+    for (int second = 0; second < 2; second++) begin
+      $display("reset_operands: coefficient write 113 to slice D, macro 4, phase 0, tap 1 against a core reset, then the operands of tap 2%s",
+               second ? " and a command" : "");
+      operand_words[0] = ring.request(1'b1, 2'd0, ADDR_COEF_SELECT, coef_select(3, 4, 0, 2));
+      operand_words[1] = ring.request(1'b1, 2'd0, ADDR_COEF_DATA, 16'h0224);
+      operand_words[2] = ring.request(1'b1, 2'd0, ADDR_COMMAND, COMMAND_WRITE_COEF);
+      operand_count = second ? 3 : 2;
+      for (int d = 0; d <= 10; d++) begin
+        foreach (phases[k]) begin
+          reg_write(ADDR_COEF_SELECT, coef_select(3, 4, 0, 1));
+          reg_write(ADDR_COEF_DATA, 16'h0113);
+          operands_against_reset(COMMAND_WRITE_COEF, d, phases[k], prior, first_pending, second_pending);
+          coef_read(3, 4, 0, 1, tap1);
+          coef_read(3, 4, 0, 2, tap2);
+          expected1 = first_pending ? 16'h113 : 0;
+          expected2 = second && !operand_refused[2] && second_pending ? 16'h224 : 0;
+          resets++;
+          missed = tap1 != expected1 || tap2 != expected2;
+          wrong += missed;
+          $display("reset_operands: write, d %0d, fall %0.1f ns into the cycle, STATUS %s before the fall, %s, taps 1 and 2 read %03h %03h, expected %03h %03h%s",
+                   d, real'(phases[k]) / 1000.0, status_text(prior, prior !== 16'h0004 || d > 0),
+                   !second ? "operands written" :
+                   operand_refused[2] ? "second command refused" :
+                   $sformatf("second command taken %0d ring cycles after the first", operand_slot[2] + 1),
+                   tap1 & 12'hFFF, tap2 & 12'hFFF, expected1, expected2, verdict(missed));
+        end
+      end
+    end
+
+    // Meter start on pair B with k = 6; once STATUS shows no command, METER_CONTROL names pair C
+    // (k = 6) or k = 15 (pair B). With every coefficient cleared by the reset and adaptation off, a
+    // pair's DAC codes after the reset are 0 unless the meter probes it, and a window of 2^15 cycles
+    // gives no result within the 40 reads below.
+    meter_after = '{16'h0062, 16'h00F1};
+    foreach (meter_after[m]) begin
+      $display("reset_operands: meter start on pair B, k = 6, against a core reset, then METER_CONTROL %04h", meter_after[m]);
+      operand_words[0] = ring.request(1'b1, 2'd0, ADDR_METER_CONTROL, meter_after[m]);
+      operand_count = 1;
+      for (int d = 0; d <= 10; d++) begin
+        foreach (phases[k]) begin
+          reg_write(ADDR_METER_CONTROL, 16'h0061);
+          operands_against_reset(COMMAND_START_METER, d, phases[k], prior, first_pending, second_pending);
+          busy = 0;
+          result = 0;
+          for (int i = 0; i < 40 && !result; i++) begin
+            reg_read(ADDR_STATUS, status);
+            busy |= status[12];
+            result |= status[13];
+          end
+          wait_past(release_edge + 600);
+          codes_b = 0;
+          codes_c = 0;
+          for (int e = release_edge; e < release_edge + 600; e++) begin
+            if (log_dac_valid[e & LOG_MASK]) begin
+              codes_b += signed_field(64'(log_dac_data[e & LOG_MASK]), 7, 7) != 0;
+              codes_c += signed_field(64'(log_dac_data[e & LOG_MASK]), 14, 7) != 0;
+            end
+          end
+          resets++;
+          missed = first_pending ? !result || codes_b == 0 || codes_c != 0 : busy || result || codes_b != 0 || codes_c != 0;
+          wrong += missed;
+          if (result)
+            outcome = "a meter result";
+          else if (busy)
+            outcome = "the meter busy with no result";
+          else
+            outcome = "no meter run";
+          $display("reset_operands: meter, d %0d, fall %0.1f ns into the cycle, STATUS %s before the fall, %s after the reset, %0d and %0d codes of pairs B and C not 0 in 600 cycles from it%s",
+                   d, real'(phases[k]) / 1000.0, status_text(prior, prior !== 16'h0004 || d > 0), outcome,
+                   codes_b, codes_c, verdict(missed));
+        end
+      end
+    end
+    if (wrong > 0)
+      fail($sformatf("%0d of %0d commands met by a core reset ran with other operands than they were written with",
+                     wrong, resets));
+    else
+      $display("reset_operands: %0d commands met by a core reset, each ran with its own operands or not at all", resets);
   endtask
 
   task automatic wait_transfer();
