@@ -2,7 +2,7 @@
 
 BENCH_DIR ?= $(BUILD)/bench
 BENCH_RUNS := workload converge core_reset ring_reset cadence fullscale far_window meter adapt_control \
-  registers coefficients adc_gaps settings_reset coarse_delay reset_command reset_settings
+  registers coefficients adc_gaps settings_reset coarse_delay reset_command reset_settings reset_operands
 BENCH_PERIOD ?= 0.937
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
   $(wildcard rtl/models/*.sv)
