@@ -258,7 +258,7 @@ module ring_registers (
   // The node sees a core reset two or three ring cycles after it begins, so a command taken in the
   // three ring cycles before may have been cleared by that reset while the last STATUS read ahead
   // of it still showed the command pending. Run such a command again after the reset, ahead of any
-  // command queued since; the settings transfer sends it with the operands that it first went with.
+  // command queued since; the settings transfer sends it with the operands that it went with.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken_recently <= 3'd0;

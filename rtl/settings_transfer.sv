@@ -45,7 +45,9 @@ module settings_transfer #(
   logic                  sent_command;
   logic                  send;
   logic [3:0]            gain_load_pending;
-  logic [OPERAND_WIDTH-1:0] command_operands;
+  logic [OPERAND_WIDTH-1:0] queued_operands;
+  logic                  queued_operands_kept;
+  logic [OPERAND_WIDTH-1:0] taken_operands;
   logic [OPERAND_WIDTH-1:0] operands_sent;
   logic [WIDTH-1:0]      settings_sent;
 
@@ -75,14 +77,31 @@ module settings_transfer #(
   assign ring_command_taken = acknowledged && sent_command && !ring_core_in_reset;
   assign ring_transfer_pending = dirty || in_flight;
 
-  // A command run again after a core reset goes with the operands of the set that first carried it.
-  // Operands written since then stay unsent, and go with the next set.
-  assign operands_sent = ring_command_retry ? command_operands : ring_settings[WIDTH-1:OPERAND_LSB];
+  // A command keeps the operands of the first set that carries it when it is sent again after a
+  // core reset: the queued command those of its first send, a command run again those of the set
+  // that carried it when it was taken, which the held set still is at that acknowledgement.
+  // Operands written since stay unsent, and go with the next set.
+  assign operands_sent = ring_command_retry ? taken_operands :
+                         ring_command_pending && queued_operands_kept ? queued_operands :
+                         ring_settings[WIDTH-1:OPERAND_LSB];
   assign settings_sent = {operands_sent, ring_settings[OPERAND_LSB-1:0]};
 
   always_ff @(posedge ring_clk) begin
-    if (send && ring_command_pending && !ring_command_retry) begin
-      command_operands <= ring_settings[WIDTH-1:OPERAND_LSB];
+    if (!ring_rst_n) begin
+      queued_operands_kept <= 1'b0;
+    end else if (ring_command_taken && !ring_command_retry) begin
+      queued_operands_kept <= 1'b0;
+    end else if (send && ring_command_pending && !ring_command_retry) begin
+      queued_operands_kept <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (send && ring_command_pending && !ring_command_retry && !queued_operands_kept) begin
+      queued_operands <= ring_settings[WIDTH-1:OPERAND_LSB];
+    end
+    if (ring_command_taken && !ring_command_retry) begin
+      taken_operands <= held[WIDTH-1:OPERAND_LSB];
     end
   end
 

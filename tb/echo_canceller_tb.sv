@@ -804,6 +804,7 @@ module echo_canceller_tb;
   localparam int OPERAND_BURST = 40;
   logic [31:0] operand_words [4];
   int          operand_count;
+  bit          operand_blind = 0;
   logic [15:0] operand_trace [OPERAND_BURST];
   bit          operand_slot_read [OPERAND_BURST];
   bit          operand_refused [4];
@@ -957,8 +958,9 @@ module echo_canceller_tb;
       OP_OPERAND_TRACE: begin
         // Software that reacts to STATUS: the command goes in at once and a STATUS read follows in
         // each ring cycle; once a response shows [2:0] = 0, the next ring cycles carry the writes
-        // of operand_words in their place.
-        done = 0;
+        // of operand_words in their place. Blind software writes them in the first ring cycles
+        // after the command, whatever STATUS shows.
+        done = operand_blind;
         width = 0;
         fork
           begin
@@ -3031,10 +3033,11 @@ module echo_canceller_tb;
 
   // Write a command in ring cycle w and let core_rst_n fall phase_ps after the edge of ring cycle
   // w + d; the reset lasts 22 ring cycles. Software reads STATUS in every ring cycle and, once a read
-  // shows [2:0] = 0, writes operand_words. The reads answered before the fall are those answered at
-  // edges up to w + d. The command is pending at the fall unless one of them shows [2] = 0. A second
-  // command among operand_words, when taken, is pending at the fall unless it was written before it
-  // and the last of those reads after it shows [2] = 0.
+  // shows [2:0] = 0 (or at once, when operand_blind is set), writes operand_words. The reads
+  // answered before the fall are those answered at edges up to w + d. The command is pending at
+  // the fall unless one of them shows [2] = 0. A second command among operand_words, when taken,
+  // is pending at the fall unless it was written before it and the last of those reads after it
+  // shows [2] = 0.
   task automatic operands_against_reset(input logic [15:0] code, input int d, input int phase_ps,
                                         output logic [15:0] prior, output bit first_pending,
                                         output bit second_pending);
@@ -3094,7 +3097,8 @@ module echo_canceller_tb;
     string outcome;
     logic [15:0] prior;
     logic [15:0] status;
-    logic [15:0] meter_after [2];
+    logic [15:0] meter_after [3];
+    bit second;
     if (test_name == "reset_operands") begin
       default_channel();
       noise_amplitude = 2;
@@ -3108,10 +3112,13 @@ module echo_canceller_tb;
     resets = 0;
 
     // Write 113 to tap 1 of slice D, macro 4, phase 0; once STATUS shows no command, the operands
-    // of a write of 224 to tap 2, alone or followed by that command
-    for (int second = 0; second < 2; second++) begin
+    // of a write of 224 to tap 2, alone or followed by that command; then the same operands written
+    // in the two ring cycles after the command, after its set was sent
+    for (int sweep = 0; sweep < 3; sweep++) begin
+      second = sweep == 1;
+      operand_blind = sweep == 2;
       $display("reset_operands: coefficient write 113 to slice D, macro 4, phase 0, tap 1 against a core reset, then the operands of tap 2%s",
-               second ? " and a command" : "");
+               second ? " and a command" : operand_blind ? ", written in the next two ring cycles" : "");
       operand_words[0] = ring.request(1'b1, 2'd0, ADDR_COEF_SELECT, coef_select(3, 4, 0, 2));
       operand_words[1] = ring.request(1'b1, 2'd0, ADDR_COEF_DATA, 16'h0224);
       operand_words[2] = ring.request(1'b1, 2'd0, ADDR_COMMAND, COMMAND_WRITE_COEF);
@@ -3129,7 +3136,7 @@ module echo_canceller_tb;
           missed = tap1 != expected1 || tap2 != expected2;
           wrong += missed;
           $display("reset_operands: write, d %0d, fall %0.1f ns into the cycle, STATUS %s before the fall, %s, taps 1 and 2 read %03h %03h, expected %03h %03h%s",
-                   d, real'(phases[k]) / 1000.0, status_text(prior, prior !== 16'h0004 || d > 0),
+                   d, real'(phases[k]) / 1000.0, status_text(prior, prior !== 16'h0004),
                    !second ? "operands written" :
                    operand_refused[2] ? "second command refused" :
                    $sformatf("second command taken %0d ring cycles after the first", operand_slot[2] + 1),
@@ -3142,9 +3149,11 @@ module echo_canceller_tb;
     // (k = 6) or k = 15 (pair B). With every coefficient cleared by the reset and adaptation off, a
     // pair's DAC codes after the reset are 0 unless the meter probes it, and a window of 2^15 cycles
     // gives no result within the 40 reads below.
-    meter_after = '{16'h0062, 16'h00F1};
+    meter_after = '{16'h0062, 16'h00F1, 16'h0062};
     foreach (meter_after[m]) begin
-      $display("reset_operands: meter start on pair B, k = 6, against a core reset, then METER_CONTROL %04h", meter_after[m]);
+      operand_blind = m == 2;
+      $display("reset_operands: meter start on pair B, k = 6, against a core reset, then METER_CONTROL %04h%s", meter_after[m],
+               operand_blind ? " in the next ring cycle" : "");
       operand_words[0] = ring.request(1'b1, 2'd0, ADDR_METER_CONTROL, meter_after[m]);
       operand_count = 1;
       for (int d = 0; d <= 10; d++) begin
@@ -3177,11 +3186,12 @@ module echo_canceller_tb;
           else
             outcome = "no meter run";
           $display("reset_operands: meter, d %0d, fall %0.1f ns into the cycle, STATUS %s before the fall, %s after the reset, %0d and %0d codes of pairs B and C not 0 in 600 cycles from it%s",
-                   d, real'(phases[k]) / 1000.0, status_text(prior, prior !== 16'h0004 || d > 0), outcome,
+                   d, real'(phases[k]) / 1000.0, status_text(prior, prior !== 16'h0004), outcome,
                    codes_b, codes_c, verdict(missed));
         end
       end
     end
+    operand_blind = 0;
     if (wrong > 0)
       fail($sformatf("%0d of %0d commands met by a core reset ran with other operands than they were written with",
                      wrong, resets));
