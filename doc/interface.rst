@@ -423,9 +423,12 @@ Ordering where requests meet
    * - Command written while the core is in reset
      - The command stays pending and runs after the reset ends.
    * - Command in flight when a core reset begins
-     - When the last ``STATUS`` read answered before ``core_rst_n`` falls shows [2] = 1, the
-       command runs after the reset ends, ahead of any command written since. It may also have
-       run before the reset. A command that this read shows finished does not run again.
+     - When ``STATUS`` [2] is 1 at the last ring edge before ``core_rst_n`` falls (a read
+       answered at that edge shows it), the command runs after the reset ends, ahead of any
+       command written since. It may also have run before the reset. A command whose [2] had
+       cleared by then does not run again. A command sent again after the reset keeps the
+       ``COEF_SELECT``, ``COEF_DATA`` and ``METER_CONTROL`` of the set that first carried it;
+       values written to them since go with the next set.
    * - Two ring writes to one register in a row
      - The second wins.
    * - Coefficient write against an update of the same word in flight
@@ -446,9 +449,8 @@ Ordering where requests meet
      - Both replace that tap, and the write is applied last. The written value wins for its
        word. The other three words take the load.
    * - Window move while the window refill or the history write is in flight
-     - The move wins: the pair's coefficients are cleared, its estimate is 0 and its updates
-       are held until the window holds only symbols written since the move. The history
-       keeps being written.
+     - The move wins: the pair's coefficients are cleared, and its estimate and updates are
+       held as *Window move* in the plan gives. The history keeps being written.
    * - Meter started while it is busy
      - Restarts it. The old window's probes stop, the accumulators are cleared and a new
        window begins, whose correlation counts only its own probes. A restart on another pair

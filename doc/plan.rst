@@ -522,10 +522,10 @@ Window move
 ~~~~~~~~~~~
 
 A change of ``cfg_far_offset`` for a pair moves its window; a reset counts as a move. A move
-clears the pair's coefficient words 0 to 3, drops its words in flight, and holds its estimate at
-0 and its updates off for every window sample before the one at which the (W + 19)th symbol since
-the move is taken, so that the window holds only symbols taken after it. The history keeps being
-written through a move.
+clears the pair's coefficient words 0 to 3 and drops its words in flight. The window is valid
+from the window sample at which the (W + 19)th symbol since the move is taken. The update of
+window sample s is done only while the window of s is valid, and the estimate of window sample s
+is 0 while the window of s + 1 is not. The history keeps being written through a move.
 
 Top
 ---

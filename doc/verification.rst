@@ -146,16 +146,29 @@ Runs
        request toggle is met. No command may run again: pair B's codes stay 0 and no new meter
        result appears, ``COEF_READ`` keeps its value and toggle, and the written tap keeps its
        adapted value with pair D's codes unchanged
+   * - ``test=reset_operands``
+     - A coefficient write (113 to tap 1 of slice D, macro 4, phase 0) and, separately, a meter
+       start (pair B, k = 6), each met by a core reset d = 0 to 10 ring cycles after the command
+       write at three points of the ring cycle, with the reset 22 ring cycles long and
+       ``STATUS`` read in every ring cycle. Software writes the next operands (224 to tap 2;
+       pair C, or k = 15) as soon as a read shows [2:0] = 0, once with the next write command
+       after them, and once in the ring cycles right after the command, after its set was sent.
+       The command must run after the reset with its own operands when no read answered before
+       the fall shows [2] = 0, and not at all otherwise: tap 1 reads 113 or 0, tap 2 reads 0 (224
+       only after a second command taken), and the meter probes pair B alone (pair C's codes stay
+       0) and gives its result within 40 reads. A read command's operand is not judged, since
+       every tap reads 0 after the reset
 
-The last four runs can also follow another run in the same simulation: ``+test=core_reset
+The last five runs can also follow another run in the same simulation: ``+test=core_reset
 +then=settings_reset`` runs both, one after the other. The sign-off's bench check takes at most
 twelve runs, so design.json and the files of the partitions and of the late-change revision
 (``designs/*_eco.json``) run ``settings_reset`` and ``coarse_delay`` this way, after
 ``core_reset`` and ``adapt_control``, and the two tops' files run ``reset_command`` after
-``registers`` and ``reset_settings`` after ``ring_reset``. ``make bench`` runs each of the
-sixteen alone. The twelve entries of design.json take about 10 s together in two-state
-simulation, and the sixteen runs take about 17 s in four-state simulation (``make
-bench-4state``). The workload's stimulus, and the activity of every signal in its port trace,
+``registers``, ``reset_settings`` after ``ring_reset`` and ``reset_operands`` after
+``coefficients``. ``make bench`` runs each of the seventeen alone. In ``make bench`` on the
+RTL of release 1.4 the runs of design.json's twelve entries took 8.6 s together in two-state
+simulation, and ``make bench-4state`` took 11.6 s for the seventeen runs in four-state
+simulation. The workload's stimulus, and the activity of every signal in its port trace,
 which placement reads, must not change with new bench code. The late change has its own test,
 described in ``eco/README.rst``.
 
@@ -320,8 +333,8 @@ in every cycle with a request captures every word that is written.
    is of the word that the design reads at slot 1 or 2, so ``current`` and the window are the
    same. Only after a window move or a core reset can the extra reads put another word into the
    window, and the window is then not valid for the next ``offset`` + 19 symbols (at least 35),
-   during which the estimate is 0 and no tap is updated. By then every symbol in the window comes
-   from a read made after the move, in the mutant as in the design.
+   with the estimate and the updates held as *Window move* in the plan gives. By then every
+   symbol in the window comes from a read made after the move, in the mutant as in the design.
 
 ``far_echo`` 96: line 47, ``ram_enable && !ram_write`` stuck at 1 in ``read_issued`` (pair A)
    ``staging`` then copies the macro's read data in every cycle out of reset. The read data

@@ -217,7 +217,7 @@ here.
                                              # every level, then the project's own checks
     make handoff                             # GDS, LEF, Liberty, netlist, SPEF and SDC of every
                                              # level of both revisions, with a checked manifest
-    make bench                               # the sixteen testbench runs
+    make bench                               # the seventeen testbench runs
 
 Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
 inputs changes. `make signoff` takes about an hour on 15 cores from an empty build folder (63
