@@ -2,38 +2,38 @@ name,figure,value
 echo_canceller,bench_cycles,8000
 echo_canceller,bench_pair_samples_per_cycle,1
 echo_canceller,bench_symbol_to_dac_cycles,5
-echo_canceller,cell_area_um2,2379.11
+echo_canceller,cell_area_um2,2495.29
 echo_canceller,core_area_um2,108212
 echo_canceller,die_area_um2,109792
 echo_canceller,excepted_endpoints,1288
 echo_canceller,exceptions,14
-echo_canceller,hold_slack_ns,0.010158
-echo_canceller,logic_power_mw,3.33817
+echo_canceller,hold_slack_ns,0.014788
+echo_canceller,logic_power_mw,3.46801
 echo_canceller,max_delays_ns,10.937
 echo_canceller,period_ns,0.937
-echo_canceller,power_mw,175.238
-echo_canceller,setup_slack_ns,0.001996
-echo_canceller,synth_cells,11275
-echo_canceller,timed_endpoints,11182
-echo_canceller,wire_length_um,209485
+echo_canceller,power_mw,175.368
+echo_canceller,setup_slack_ns,0.034564
+echo_canceller,synth_cells,11211
+echo_canceller,timed_endpoints,11426
+echo_canceller,wire_length_um,216511
 echo_canceller-eco,bench_cycles,8000
 echo_canceller-eco,bench_pair_samples_per_cycle,1
 echo_canceller-eco,bench_symbol_to_dac_cycles,5
-echo_canceller-eco,cell_area_um2,2379.11
+echo_canceller-eco,cell_area_um2,2495.29
 echo_canceller-eco,core_area_um2,108212
 echo_canceller-eco,die_area_um2,109792
 echo_canceller-eco,excepted_endpoints,1288
 echo_canceller-eco,exceptions,14
-echo_canceller-eco,hold_slack_ns,0.010158
-echo_canceller-eco,logic_power_mw,3.33591
+echo_canceller-eco,hold_slack_ns,0.014788
+echo_canceller-eco,logic_power_mw,3.46587
 echo_canceller-eco,max_delays_ns,10.937
 echo_canceller-eco,period_ns,0.937
-echo_canceller-eco,power_mw,175.636
-echo_canceller-eco,setup_slack_ns,0.001996
-echo_canceller-eco,synth_cells,11275
-echo_canceller-eco,timed_endpoints,11182
+echo_canceller-eco,power_mw,175.766
+echo_canceller-eco,setup_slack_ns,0.034564
+echo_canceller-eco,synth_cells,11211
+echo_canceller-eco,timed_endpoints,11426
 echo_canceller-eco,top_layout_changes,0
-echo_canceller-eco,wire_length_um,209485
+echo_canceller-eco,wire_length_um,216511
 far_echo,bench_cycles,8000
 far_echo,bench_pair_samples_per_cycle,1
 far_echo,bench_symbol_to_dac_cycles,5
