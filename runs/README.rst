@@ -443,3 +443,27 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 6,286 / 4,896 / 2,379; eco 6,292
      - :doc:`r36-release-1-3`
+   * - R37
+     - echo_canceller, echo_canceller-eco
+     - 2b7f8f1
+     - the top laid out again with the kept command operands, and full recording runs of both
+       tops (every check but ``levels``, which needs the partitions' runs)
+     - +34.6; eco +34.6
+     - 0
+     - +14.8; eco +14.8
+     - none
+     - 0
+     - 2,495
+     - :doc:`r37-command-operands`
+   * - R38
+     - both revisions, every level
+     - 79410a9
+     - release run of 1.4, make signoff with release bars, PASS at every level of both
+       revisions, every own check and both hand-off manifests; release 1.4
+     - +12.0 / +29.9 / +34.6; eco +12.0 / +34.6
+     - 0
+     - +12.7 / +11.5 / +14.8; eco +12.7 / +14.8
+     - none
+     - 0
+     - 6,286 / 4,896 / 2,495; eco 6,292
+     - :doc:`r38-release-1-4`
