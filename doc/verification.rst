@@ -527,3 +527,20 @@ above as ``echo_canceller`` 97, 98 and 102, at the same lines. 12 is the change 
 ``echo_canceller`` 11: far_window.sv line 44, ``read_request`` of the far-echo partition's pair
 1 stuck at 1. The draws set 20 and 23 aside by rule, as before. The partitions' RTL did not
 change, and their checks in R36 gave the counts and survivors of R34.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 changes the top's settings transfer, so the top's draw numbers one survivor anew.
+The mutant checks of both tops in the release run R38 (79410a9), and of the base top in the
+recording run of the same layouts, caught 29 of 30 and 17 of 20 of the control mutants. The
+survivors are 12, 97, 98 and 103. 12, 97 and 98 are 1.3's survivors under the same numbers. 103
+is the change argued above as ``echo_canceller`` 102: loop_delay_meter.sv line 86, ``count !=
+16'd0`` inverted in the meter gate's enable. The draws set 20 and 23 aside by rule, as before.
+The draw of the intermediate RTL of R37 (8f15806) had a survivor in the new operand capture,
+``send`` stuck at 1 in ``send && ring_command_pending``; the third sweep of ``reset_operands``
+was written for it, and that RTL is not released. The partitions' RTL did not change. The
+slice's and the far-echo partition's checks in R38 gave the counts and survivors of R34. The
+late-change slice's caught 28 of 30 and 18 of 20: R36 set its control mutant 94 aside by rule
+and drew another, while R38 kept it, and it survived. It is symbol_history.sv line 92,
+``regressor_delay_changed`` stuck at 1, the change argued above as ``pair_slice`` 94.
