@@ -36,8 +36,8 @@ The partitions' layouts are 1.3's byte for byte; the top was synthesized and lai
 the same flow, with no ECO on a routed database and no metal-only change, so no ECO or
 metal-change script belongs to this release, and none from an earlier release is left in the
 tree. The top's setup margin is +34.6 ps (1.3: +2.0 ps), with the same floorplan and flow (see
-*Open*). The layout picture above is of 1.4's top. Main after 79410a9 changes documents and
-run records only.
+*Open*). The layout picture above is of 1.4's top. Main after 79410a9 changes documents, run
+records and the script that writes the sign-off excerpts (`scripts/run_excerpts.py`) only.
 
 Release 1.3 (commit 6a996dd, release run R36) stays buildable from its commit. Both revisions
 give SIGNOFF PASS with the release bars at every level, every own check passed in the same run,
