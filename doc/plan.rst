@@ -579,7 +579,9 @@ synchronized ring toggle, so no stale set is taken. When the reset ends the ring
 whole set again. A command is kept pending in the ring domain until a set that carried it is
 acknowledged with the core out of reset. The ring side sees a core reset two or three ring cycles
 after it begins, so a command that it took in the three ring cycles before is queued again, ahead
-of any command written since, and runs after the reset.
+of any command written since, and runs after the reset. Every set that carries a command again
+takes the operand fields (the top 30 bits of the set) from a copy kept in the ring domain since
+that command's first set, and a set with the live values follows when they differ.
 
 A ring reset returns the settings request to 0 and loads the held set with the defaults, with no
 command and no gain load, at the same edge. A toggle that the reset makes therefore carries the
