@@ -16,6 +16,13 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# The slice alone, at its own ports: the top's bench sees a slice's command done strobe only
+# through the top's command sequencer, which is in reset whenever the slice is
+[[extra_bench]]
+top = "slice_tb"
+files = ["tests/slice_tb.sv"]
+plusargs = ["+test=commands", "+test=command_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pair_slice.func.sdc"]
@@ -58,3 +65,10 @@ reason = "kept as a port for the top's test pins; the clock gates take scan_en a
 name = "sum_gate_late"
 patch = "tests/faults/sum_gate_late.patch"
 fails = "bench"
+
+# Command done strobe left out of the reset
+[[fault]]
+name = "command_done_not_reset"
+patch = "tests/faults/command_done_reset.patch"
+command = "make slice-check"
+says = "BENCH FAIL sts_coef_done"

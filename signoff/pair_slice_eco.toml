@@ -21,6 +21,13 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
 
+# The slice alone, at its own ports: the top's bench sees a slice's command done strobe only
+# through the top's command sequencer, which is in reset whenever the slice is
+[[extra_bench]]
+top = "slice_tb"
+files = ["tests/slice_tb.sv"]
+plusargs = ["+test=commands", "+test=command_reset"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pair_slice.func.sdc"]
