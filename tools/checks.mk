@@ -7,12 +7,12 @@ CHECK_YOSYS ?= yosys
 CHECK_STA ?= sta
 CHECK_MODELS := rtl/models/ICGx1_ASAP7_75t_R.sv rtl/models/fakeregfile_64x64.sv rtl/models/fakeram7_256x32.sv
 
-.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck capture-check handshake-check \
+.PHONY: own-checks own-checks-layout own-checks-signoff scan-shift scan-shift-eco xcheck capture-check handshake-check slice-check \
   flat-timing flat-timing-eco check-targets check-targets-eco grid-frozen-eco power-sources
 
 # Run every check, so that one failure does not hide the others, and fail at the end. The
 # checks of the layouts read no sign-off run; the targets checks read the sign-off runs.
-OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck capture-check handshake-check flat-timing flat-timing-eco \
+OWN_CHECKS_LAYOUT := scan-shift scan-shift-eco xcheck capture-check handshake-check slice-check flat-timing flat-timing-eco \
   grid-frozen-eco power-sources
 OWN_CHECKS_SIGNOFF := check-targets check-targets-eco
 own-checks own-checks-layout own-checks-signoff:
@@ -63,6 +63,53 @@ capture-check:
 	if grep -q 'capture-check: FAIL' $(CHECKS_DIR)/capture/capture.log \
 	  || ! grep -q '^capture-check: PASS' $(CHECKS_DIR)/capture/capture.log; then \
 	  echo "capture-check: FAIL, the run did not end in its PASS line"; exit 1; fi
+
+# The slice alone at its ports (tests/slice_tb.sv): both runs on the base slice and on the
+# late-change slice (the patched copy of the RTL), in Poppy, which starts every register
+# unknown, with FINE_TAPS as built and with FINE_TAPS = 40, and in Verilator, which starts
+# every register at zero as sign-off's bench does, with FINE_TAPS as built. Each run must exit
+# 0 and end in BENCH PASS.
+slice_rtl = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))') \
+  $(wildcard rtl/models/*.sv)
+SLICE_REVISIONS := pair_slice pair_slice_eco
+SLICE_RUNS := commands command_reset
+SLICE_SIZES := as-built 40
+slice-check: eco-rtl
+	@mkdir -p $(CHECKS_DIR)/slice
+	@$(foreach revision,$(SLICE_REVISIONS),printf '%s\n' $(call slice_rtl,$(revision)) tests/slice_tb.sv \
+	  > $(CHECKS_DIR)/slice/$(revision).f;)
+	@echo "slice-check: simulating tests/slice_tb.sv"
+	@status=0; \
+	for revision in $(SLICE_REVISIONS); do \
+	  for size in $(SLICE_SIZES); do \
+	    define=$$( [ $$size = as-built ] || echo "-D SLICE_FINE_TAPS=$$size" ); \
+	    for run in $(SLICE_RUNS); do \
+	      log=$(CHECKS_DIR)/slice/$$revision.$$run.$$size.log; \
+	      poppy sim -f $(CHECKS_DIR)/slice/$$revision.f --top slice_tb --seed $(SEED) $$define +test=$$run \
+	        > $$log 2>&1; code=$$?; \
+	      last=$$(tail -n 1 $$log); \
+	      if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	        status=1; \
+	        echo "slice-check: FAIL $$revision $$run, Poppy, FINE_TAPS $$size: exit $$code, $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last")"; \
+	      else echo "slice-check: $$revision $$run, Poppy, FINE_TAPS $$size: BENCH PASS"; fi; \
+	    done; \
+	  done; \
+	  if ! $(CHECK_VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j $(CHECK_THREADS) \
+	    --top-module slice_tb --Mdir $(CHECKS_DIR)/slice/$$revision.obj_dir -o slice_tb \
+	    -f $(CHECKS_DIR)/slice/$$revision.f > $(CHECKS_DIR)/slice/$$revision.build.log 2>&1; then \
+	    status=1; echo "slice-check: FAIL $$revision: the bench did not build in Verilator"; continue; \
+	  fi; \
+	  for run in $(SLICE_RUNS); do \
+	    log=$(CHECKS_DIR)/slice/$$revision.$$run.verilator.log; \
+	    $(CHECKS_DIR)/slice/$$revision.obj_dir/slice_tb +test=$$run > $$log 2>&1; code=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $$log; then \
+	      status=1; \
+	      echo "slice-check: FAIL $$revision $$run, Verilator: exit $$code, $$(grep -m 1 'BENCH FAIL' $$log || echo "$$last")"; \
+	    else echo "slice-check: $$revision $$run, Verilator: BENCH PASS"; fi; \
+	  done; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "slice-check: PASS"; else echo "slice-check: FAIL"; exit 1; fi
 
 # Capture timing of the top's two clock-domain handshakes around reset pulses, in Verilator.
 # The bench's own watchdog stops a run that loses simulated time, the time limit one that hangs.

@@ -17,13 +17,18 @@ ci:
 	@for tool in gatesyn laypnr eqcheck poppy verilator; do \
 	  command -v $$tool > /dev/null || { echo "ci: $$tool is not installed"; exit 1; }; \
 	done
-	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan, handshake timing, then mutants"
+	@echo "ci: sources, placement of $(CI_PLACED), equivalence, early sign-off, floorplan, handshake timing, slice bench, then mutants"
 	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-steps; status=$$?; \
 	  $(MAKE) --no-print-directory ci-mutants || status=1; \
 	  if [ $$status -eq 0 ]; then echo "ci: PASS"; else echo "ci: FAIL"; fi; exit $$status
 
 ci-steps: $(CI_LEVELS:%=ci-signoff-%) ci-eqcheck $(CI_LEVELS:%=ci-early-%) ci-floorplan ci-floorplan-top \
-  ci-handshake
+  ci-handshake ci-slice
+
+# The slice alone at its ports, both revisions, in Poppy
+.PHONY: ci-slice
+ci-slice:
+	@$(MAKE) --no-print-directory slice-check
 
 # Capture timing of the top's two handshakes under reset pulses, in Verilator
 .PHONY: ci-handshake
