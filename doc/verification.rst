@@ -237,6 +237,58 @@ far-echo partition at 1 ns (sign-off of 7a891b3). Qualified so, the seeded RTL r
 stale coarse sum after reset. ``make bench-4state`` now also names the simulator's exit status
 beside the run's last line, since each of those runs still ended with ``BENCH PASS``.
 
+Slice at its ports
+------------------
+
+The top's bench sees a slice's ``sts_coef_done`` only through the top's command sequencer. The
+top registers the synchronized core reset once more for the partitions (``partition_reset_n``),
+and the slice once more at its input, so the sequencer enters reset two edges before the
+slice's coefficient unit and leaves it two edges before it. In reset the sequencer drops the
+command that it waits for, and after it the sequencer starts no command until the top has counted
+seven edges and a set has come from the ring domain. A done strobe that the slice gives from
+two edges before its reset until one edge after it is therefore read by nothing, and no port
+of the top can show it. The mutant that leaves ``command_done`` out of the coefficient unit's
+reset (coefficient_update.sv line 371) changes exactly that: a strobe that the slice's reset
+meets stays high through the reset, and the register starts unknown at power-up until the
+first command ends. At the slice's own ports it breaks the one-cycle strobe of *Echo and NEXT
+canceller: plan* (*Partition ports*).
+
+``tests/slice_tb.sv`` drives ``pair_slice`` alone, with three symbols in every four cycles, an
+ADC sample in every cycle and every adaptation off, and judges from the plan's port table and
+its *Coefficient commands* and *Reset and clear* sections:
+
+- every command ends with one ``sts_coef_done``, high for one cycle, at most eight cycles
+  after its strobe, and the strobe rises at no other time;
+- a command cut by a reset ends with at most one strobe, within the same eight cycles;
+- ``sts_coef_done`` is 0 from the third edge at which ``core_rst_n`` is sampled low until it
+  rises again, and is never unknown once a reset has acted;
+- a read returns the tap that the last write put there (bits 7:0 for the 8-bit coarse and
+  truncation taps), and 0 after a reset, which clears words 0 to 3 of every macro.
+
+Its run ``commands`` writes a random tap of every macro, reads it back, reads the same tap of
+the next phase as cleared, and sends a write and a read to each macro number past the last,
+which must end too: 41 commands with the slice as built (9 macros). ``command_reset`` sends a
+write, starts a reset of 1, 2 or 5 cycles 0 to 10 cycles after its strobe, and reads the tap
+after the clear: 33 cases. ``SLICE_FINE_TAPS`` sets the slice's ``FINE_TAPS`` (then 12 macros at
+40 taps); without it the slice stands as built.
+
+``make slice-check`` runs both runs on the base slice and on the late-change slice, in the
+four-state simulator with ``FINE_TAPS`` as built and at 40, and in Verilator from a zero start
+(as the sign-off's bench runs) as built: twelve runs in about 45 s, most of it the two Verilator
+builds. It prints one line a run and ends with ``slice-check: PASS``. It is an own check of
+``make signoff`` and a step of CI. Both slice configurations also list the bench as an extra
+bench, so that their mutant and coverage checks run it beside the top's bench; the sign-off
+counts an extra bench at neither check of a release run, where the top's bench alone binds.
+
+The slice's sign-off plants the mutant as a fault (``tests/faults/command_done_reset.patch``)
+and requires ``make slice-check`` to fail with ``BENCH FAIL sts_coef_done``. With the fault
+planted, every four-state run fails at the third edge of the first reset (``sts_coef_done is
+unknown``), and the Verilator run ``command_reset`` of both revisions fails when a reset meets
+the strobe (``sts_coef_done high in two cycles in a row``); the Verilator run ``commands`` has
+no reset after the first and passes. With the fault planted, all seventeen runs of ``make
+bench`` (the top's bench, which is also the slices' sign-off bench) still pass, since they read
+the top's ports.
+
 Mutants
 -------
 

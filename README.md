@@ -36,8 +36,16 @@ The partitions' layouts are 1.3's byte for byte; the top was synthesized and lai
 the same flow, with no ECO on a routed database and no metal-only change, so no ECO or
 metal-change script belongs to this release, and none from an earlier release is left in the
 tree. The top's setup margin is +34.6 ps (1.3: +2.0 ps), with the same floorplan and flow (see
-*Open*). The layout picture above is of 1.4's top. Main after 79410a9 changes documents, run
-records and the script that writes the sign-off excerpts (`scripts/run_excerpts.py`) only.
+*Open*). The layout picture above is of 1.4's top. Main after 79410a9 changes no RTL, constraint,
+flow script or layout. It adds the script that writes the sign-off excerpts
+(`scripts/run_excerpts.py`) and a bench of the slice alone at its ports (`tests/slice_tb.sv`,
+*Slice at its ports* in [doc/verification.rst](doc/verification.rst)). The top's bench cannot
+see a slice's command done strobe while the slice is in reset, since the top's command
+sequencer is in reset around it; the new bench judges that strobe, the commands' reads and the
+clear at the slice's ports. `make slice-check` runs it on both revisions (an own check of
+`make signoff` and a CI step), both slice configurations list it as an extra bench for their
+mutant and coverage checks, and the slice's sign-off plants the fault that it catches (the
+command done register left out of the reset), which every run of the top's bench passes.
 
 Release 1.3 (commit 6a996dd, release run R36) stays buildable from its commit. Both revisions
 give SIGNOFF PASS with the release bars at every level, every own check passed in the same run,
@@ -241,6 +249,7 @@ here.
     make handoff                             # GDS, LEF, Liberty, netlist, SPEF and SDC of every
                                              # level of both revisions, with a checked manifest
     make bench                               # the seventeen testbench runs
+    make slice-check                         # the slice alone at its ports, both revisions
 
 Each stage saves its database under `build/LEVEL/` and runs again only when the content of its
 inputs changes. `make signoff` takes about an hour on 15 cores from an empty build folder (63
@@ -253,5 +262,5 @@ minutes in R33, 118 in R29). `SIGNOFF_FLAGS=--release` applies the release bars.
 runs what CI runs: the sign-off command's design and bench checks at every level, the flow
 through global placement of `pair_slice`, the equivalence check of that netlist, the early
 sign-off of every level, the floorplan and scan check of the slice and of the top placed over
-the partitions' early views (which holds the top's pin order), and last, alone, the mutants of
-the top.
+the partitions' early views (which holds the top's pin order), the slice bench at the slice's
+ports on both revisions (`make slice-check`), and last, alone, the mutants of the top.
