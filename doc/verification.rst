@@ -596,3 +596,9 @@ slice's and the far-echo partition's checks in R38 gave the counts and survivors
 late-change slice's caught 28 of 30 and 18 of 20: R36 set its control mutant 94 aside by rule
 and drew another, while R38 kept it, and it survived. It is symbol_history.sv line 92,
 ``regressor_delay_changed`` stuck at 1, the change argued above as ``pair_slice`` 94.
+
+From 24a4398 on, both slices' mutant and coverage checks also run the slice bench (*Slice at its
+ports*). In R39 (ee32d48) both slices caught 28 of 30 and 18 of 20: the slice's survivors are 22,
+23, 92 and 94 and the late-change slice's 23, 24, 92 and 94, with 94 kept and surviving in both.
+The slice bench caught no mutant of these draws that the top's bench missed; the draws do not
+hold the mutant of coefficient_update.sv line 371, which the slice's planted fault stands for.

@@ -467,3 +467,16 @@ launching clock pin or the input's external delay to the endpoint).
      - 0
      - 6,286 / 4,896 / 2,495; eco 6,292
      - :doc:`r38-release-1-4`
+   * - R39
+     - both revisions, every level
+     - ee32d48
+     - slice bench at the slice's ports and its planted fault; make signoff with release bars:
+       PASS at every level of both revisions, the late change's final equivalence out of its
+       budget, so not a clean release run
+     - +12.0 / +29.9 / +34.6; eco +12.0 / +34.6
+     - 0
+     - +12.7 / +11.5 / +14.8; eco +12.7 / +14.8
+     - none
+     - 0
+     - 6,286 / 4,896 / 2,495; eco 6,292
+     - :doc:`r39-slice-bench`

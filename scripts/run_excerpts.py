@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write runs/signoff/: excerpts of a release run's sign-off logs, own-check reports and hand-off log.
+"""Write excerpts of a release run's sign-off logs, own-check reports and hand-off log into a folder.
 
 Usage: run_excerpts.py RUN COMMIT BUILD HANDOFF_LOG OUT, where BUILD is the release checkout's
 build folder and HANDOFF_LOG the output of its make handoff. Each file names the run, the commit
@@ -19,6 +19,8 @@ files['capture.txt'] = ([f"{rel}, lines of build/own_checks/capture/capture.log 
     [l for l in lines(f'{build}/own_checks/capture/capture.log') if 'capture-check' in l])
 files['handshake.txt'] = ([f"{rel}, log build/own_checks/handshake/handshake.log (the simulator's closing lines left out)"],
     [l for l in lines(f'{build}/own_checks/handshake/handshake.log') if not l.startswith('- ')])
+files['slice.txt'] = ([f"{rel}, lines of build/logs/own-checks-layout.log that name the slice bench"],
+    [l for l in lines(f'{build}/logs/own-checks-layout.log') if l.startswith('slice-check:')])
 files['power_sources.txt'] = ([f"{rel}, lines of build/logs/own-checks-layout.log that name the feed points"],
     [l for l in lines(f'{build}/logs/own-checks-layout.log') if l.startswith('power_sources.py:') or l.startswith('power-sources:')])
 files['handoff.txt'] = ([f"make handoff in the release run {run}'s checkout (commit {commit}, clean tree), log lines of the hand-off script, its manifest and its constraint reading check"],

@@ -45,7 +45,11 @@ sequencer is in reset around it; the new bench judges that strobe, the commands'
 clear at the slice's ports. `make slice-check` runs it on both revisions (an own check of
 `make signoff` and a CI step), both slice configurations list it as an extra bench for their
 mutant and coverage checks, and the slice's sign-off plants the fault that it catches (the
-command done register left out of the reset), which every run of the top's bench passes.
+command done register left out of the reset), which every run of the top's bench passes. The
+release-bars run R39 of ee32d48 gave SIGNOFF PASS at the three partition levels, and the late
+change's final equivalence check ran out of its budget there
+([runs/r39-slice-bench.rst](runs/r39-slice-bench.rst) says what else finished), so no run
+of this main is a clean release run yet; release 1.4 stays 79410a9.
 
 Release 1.3 (commit 6a996dd, release run R36) stays buildable from its commit. Both revisions
 give SIGNOFF PASS with the release bars at every level, every own check passed in the same run,
@@ -204,7 +208,8 @@ they rest on the typical view's hold times, which no derate covers.
 - Mutants, at b119444 and, for the tops, in R38 (see [doc/verification.rst](doc/verification.rst)):
   both tops 29 of 30 and 17 of 20 (survivors 12, 97, 98, 103; 12 is 1.2's 11 and 103 is 1.3's
   102 under new numbers), the slices 28 of 30 and 19 of 20 (the late-change slice 18 of 20 in
-  R38, its added survivor being the change argued as the slice's 94), the far-echo partition 29
+  R38, and both slices 18 of 20 in R39, the added survivor being the change argued as the
+  slice's 94), the far-echo partition 29
   of 30 and 15 of 20; every survivor has a written argument of equivalence, and no run proves
   one.
 - `reset_operands` does not judge a read command's operand after a core reset, since every tap
@@ -214,7 +219,11 @@ they rest on the typical view's hold times, which no derate covers.
   group, beyond the plan's 36 um.
 - The late change's equivalence checks pass only with both syntheses' stages as hints and need
   15 to 21 minutes on a loaded machine (R29), against a budget of 60; the first release run of
-  this design, R28, was stopped after the final netlist's check ran out of the earlier 30.
+  this design, R28, was stopped after the final netlist's check ran out of the earlier 30. In
+  R39 the final netlist's check ran out of the 60 minutes (no answer, exit 2) beside the three
+  partitions' sign-off runs, whose coverage and mutant checks now also run the slice bench, and
+  a CI run; `make signoff` starts those checks beside the partitions' runs, and that schedule
+  was not changed.
 - The memories have typical views only (see *Memory models*), so their timing, their power and
   the static drops stay estimates until slow and fast views exist. The memories' setup and hold
   times carry no derate.
