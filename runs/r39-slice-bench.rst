@@ -105,9 +105,11 @@ equivalent (15:16), but the check of the final netlist ran out of its 60-minute 
 ran beside the three partitions' sign-off runs, whose phase took 56 minutes against R38's 28: the
 slices' coverage and mutant checks now also build and run the slice bench (the slice's coverage
 took 1,946 s of its run against 752 s in R38, its mutants 3,064 s against 1,552 s), and the CI
-run loaded the machine for the first 24 minutes. The same check started again alone in the
-release checkout at 16:13, beside the tops' sign-off runs, and had given no verdict by the time
-this record was written. The schedule of ``make signoff`` was not changed.
+run loaded the machine for the first 24 minutes. The same check, started again by hand in the
+release checkout at 16:13 beside the tops' sign-off runs, ran out of the same budget after 3,607
+s (exit 2). R38's check of the late-change slice's final netlist ended equivalent in 18 minutes;
+whether load alone makes the difference was not established, and the check has not been run on
+an idle machine. The schedule of ``make signoff`` was not changed.
 
 At the time of this record the own checks that read the sign-off runs and ``make handoff`` of
 the same checkout had not finished; their outcome is not recorded here.

@@ -222,7 +222,9 @@ they rest on the typical view's hold times, which no derate covers.
   this design, R28, was stopped after the final netlist's check ran out of the earlier 30. In
   R39 the final netlist's check ran out of the 60 minutes (no answer, exit 2) beside the three
   partitions' sign-off runs, whose coverage and mutant checks now also run the slice bench, and
-  a CI run; `make signoff` starts those checks beside the partitions' runs, and that schedule
+  a CI run, and again when started by hand beside the tops' runs (R38's ended equivalent in
+  18 minutes). Whether load alone explains it was not established, and the check was not run
+  on an idle machine; `make signoff` starts it beside the partitions' runs, and that schedule
   was not changed.
 - The memories have typical views only (see *Memory models*), so their timing, their power and
   the static drops stay estimates until slow and fast views exist. The memories' setup and hold
