@@ -111,5 +111,7 @@ s (exit 2). R38's check of the late-change slice's final netlist ended equivalen
 whether load alone makes the difference was not established, and the check has not been run on
 an idle machine. The schedule of ``make signoff`` was not changed.
 
-At the time of this record the own checks that read the sign-off runs and ``make handoff`` of
-the same checkout had not finished; their outcome is not recorded here.
+The own checks of the layouts had passed the scan shift of both revisions, the four-state
+reset, scan capture, handshake timing, slice and base flat timing checks, and were in the late
+change's flat timing check, when the run was stopped by hand at 17:16, to give the machine to a CI run of the
+final commit; the own checks that read the sign-off runs and ``make handoff`` did not run.
